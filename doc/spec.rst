@@ -1,0 +1,213 @@
+Illkirch-XTC specification
+==========================
+
+Illkirch-XTC is the crosstalk canceller slice of the lidar SoC. It removes
+optical crosstalk from the time-of-flight histograms of one 128-pixel tile
+at a time, then finds the two largest peaks of every pixel and sends them to
+the point-cloud block. The SoC carries eight identical slices, one for each
+band of macropixel rows. The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) as one flat block with 18 SRAM macros, in two outlines: revision A and
+the narrower revision B, both from the same RTL.
+
+The function at the ports and registers is given in the interface
+specification (Illkirch-XTC interface), which is the reference for the
+testbench and for the reference model in ``model/``. This document gives
+the structure, the floorplan, the clocking and the budgets behind it.
+
+Data flow
+---------
+
+A tile arrives on the 64-bit ingress stream, four 16-bit bins a beat, 4,096
+beats in all. Each beat is written to one of sixteen histogram banks. The
+re-finder follows the beats and writes the two largest peaks of each pixel
+into the peak store as its last word arrives.
+
+Two passes follow. In each, every pixel is a victim in turn. The selector
+reads the peak entries of the victim and of its neighbours in the 5x5
+window, and picks up to four aggressors whose largest peak passes the ratio
+test. For each victim word, the word of each aggressor at the same index
+passes through the four bin lanes, one aggressor word a cycle. Each lane
+convolves the aggressor's bins with the kernel taps for that neighbour offset
+and bin zone, scales the sum and subtracts it from the victim bin, saturating
+at zero. The victim word is then written back in place and the re-finder
+rewrites the victim's peak entry. After pass 2, the peak output unit reads
+the 128 entries and sends them on the peak stream.
+
+Units
+-----
+
+==============  ==========================================================
+Module          Function
+==============  ==========================================================
+xtc             top: ports, reset synchronizers, root clock gates
+xtc_seq         tile phases, victim and word scheduling, stalls
+xtc_ingress     in_* handshake, beat count, framing, bank address
+xtc_xbar        arbiter, per-bank controls, two read paths, 16 banks
+xtc_select      peak store, neighbour scan, ratio test, top-four choice
+xtc_kernel      kernel store, tap prefetch, register access port
+xtc_lane        one bin lane (four instances)
+xtc_refind      top-two peak tracking for ingress and write-back
+xtc_peak_out    peak stream
+xtc_apb         APB slave in pclk, handshake to clk_core
+xtc_regs        configuration and status registers in clk_core
+==============  ==========================================================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+xtc_sram_256x64, xtc_sram_128x64, xtc_icg, xtc_sync and xtc_reset_sync.
+
+Bank map
+--------
+
+Pixel (x, y) of the 16 by 8 tile lives in bank {y[1:0], x[1:0]} at address
+{y[2], x[3:2], word[4:0]}. Every pixel of the 5x5 window around a victim
+other than the victim lies in another bank, so a victim's read and
+write-back never meet its own aggressors' reads. Banks 4g to 4g+3 share
+y[1:0] and form group g. An aggressor at dy = 0 lies in the victim's group.
+
+The kernel store is addressed {zone[1:0], offset[4:0]}, with offset
+(dy+2)*5 + (dx+2) and zone word[4:3] of the victim word.
+
+Memories
+--------
+
+================  ===============  ==============  ===============================
+Instance          Macro            Size (um)       Use
+================  ===============  ==============  ===============================
+16 banks          fakeram_256x64   16.72 x 42.0    histogram banks
+u_peak_store      fakeram7_128x64  16.72 x 21.6    two peaks per pixel
+u_kernel_store    fakeram7_128x64  16.72 x 21.6    kernel taps, written over APB
+================  ===============  ==============  ===============================
+
+Every macro pin is on the left edge on M4, and the macros block M1 to M4.
+Read data is valid only in the cycle after a read. The kit ships no
+simulation model of fakeram7_128x64, and its model of fakeram_256x64 ORs a
+write into the old word, so both models in ``sim/`` are the project's.
+
+Pipeline
+--------
+
+A victim is processed in word slots of four cycles. Each cycle issues one
+aggressor read, and the victim read shares a cycle with one of them, so a
+word slot needs two read paths. The sequencer issues the reads, the
+arbiter decides one cycle ahead, and the per-bank enable, write enable and
+address are registered beside each bank. The SRAM read data goes through a
+4:1 mux at its group of four banks, registered there, and a second 4:1 mux
+at the datapath, registered again. The lanes multiply, sum and scale over
+several stages and end in a one-cycle saturating subtract into the lane's
+accumulator, which holds the victim word while its aggressor words pass.
+
+The write-back takes a fixed cycle of the word slot, different from the
+victim read. Between victims, the write-back of victim v can meet an
+aggressor read of victim v+1 in the same bank. The write wins and the issue
+stage stalls for one cycle. A bank is written at least 100 cycles before a
+later victim reads the same word, so no forwarding between victims is
+needed.
+
+Clocks, resets and modes
+------------------------
+
+=========  ======  =====================================================
+Clock      Period  Domain
+=========  ======  =====================================================
+clk_core   1 ns    everything but the APB slave
+pclk       10 ns   APB slave, asynchronous to clk_core
+=========  ======  =====================================================
+
+In mode shift both clocks run at 10 ns. The two modes are func (scan_mode
+and scan_en low) and shift (both high). Every flip-flop outside the reset
+synchronizers is on one of eight scan chains, seven in clk_core and one in
+pclk.
+
+Each reset is asserted asynchronously and released by a two-stage
+synchronizer in its own domain. Control registers take the synchronized
+reset synchronously, and datapath registers have no reset. While a domain's
+reset is asserted, every clock gate of that domain is held open, so that
+gated registers see the clock edges they need to reset.
+
+The APB slave reaches the core over one four-phase request and acknowledge
+handshake whose payload is held while the request is high. The core's
+reset state crosses into pclk through a synchronizer that the core reset
+clears at once, followed by two ordinary pclk flip-flops. The slave reads
+only their output, so assertion and release are both synchronous to pclk.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as high. It is sized so that
+the standard cells with scan and the macros fill 45% of the core in
+revision A. The macros take 16 x 16.72 x 42.0 + 2 x 16.72 x 21.6 =
+11,958 um2. With about 5,000 um2 of cells the core is near 245 by 153 um.
+
+The banks stand in two rows of eight, one along the north edge and one along
+the south edge, flush with the core edge. In each row the banks form facing
+pairs (MY beside R0), with their pins towards a channel of about 14 um. A
+pair is 2 x 16.72 + 14 = 47.4 um wide, so four pairs take 190 um. The
+per-bank control registers and the first-level read mux of each pair are
+placed in its channel. The middle band, 153 - 2 x 42 = 69 um high, holds the
+second-level mux, the lanes and the sequencer. The kernel store stands
+beside the lanes and the peak store beside the selector. Ingress sits at the
+west end of the band and the peak output at the east end.
+
+=========================  ===========  ===========  ============================
+Edge                       Revision A   Revision B   Pins
+=========================  ===========  ===========  ============================
+west                       same         same         in_*
+east                       moves        moves        pk_*
+north, west 85% of width   same         same         apb_*, clocks, resets, scan_*
+=========================  ===========  ===========  ============================
+
+clk_core enters at the middle of the north edge, over a bank channel.
+
+Revision B has the same height and 93% of the width, at no more than 55%
+utilization (about 48% with the same cells). East pins follow the new edge
+in their order. West, north and south pins keep the positions of revision
+A, which ``scripts/check_pins`` compares.
+
+Power grid
+----------
+
+Rails run on M1 and M2, with straps on M5 to M7 and a mesh on M8 and M9,
+which carry no signals. Each bank gets M5 straps across its M4 supply pins.
+The static drop limit is 3% on each rail, with 2.5 mW for each bank and
+1.5 mW for each 128x64 macro. The feed points model the SoC grid and are
+stated in the integration notes.
+
+Clock tree
+----------
+
+The root clock gates are ICGx4-class cells near the clock entry. The trunk
+runs on M7 with a double-width, double-spacing rule, and clock cells are LVT
+or SLVT. The SRAM clock pins hang on the register tree, not on a separate
+macro tree.
+
+==================================  ========
+Segment                             Budget
+==================================  ========
+clock pin to root gate              40 ps
+root gate                           30 ps
+trunk                               160 ps
+local gates and leaf buffers        90 ps
+margin                              30 ps
+total insertion delay               350 ps
+==================================  ========
+
+The skew target is 80 ps.
+
+Budgets
+-------
+
+=================  ==========================================  ======================
+Item               Budget                                      Limit
+=================  ==========================================  ======================
+tile latency       2 x 128 x 32 x 4 = 32,768 cycles of word    38,000 cycles
+                   slots, about 400 cycles of pass turn-around
+                   and peak output, up to 768 cycles of
+                   write-back stalls (33,936 in all)
+clk_core setup     1000 ps less 30 ps uncertainty and 5% OCV   slack >= 0 at SS
+ingress ports      400 ps outside, a register behind each      slack >= 0
+peak stream        450 ps outside, a register behind each      slack >= 0
+APB                5 ns outside on the 10 ns clock             slack >= 0
+cells              about 48,000                                96,000 planned maximum
+SLVT share         LVT and RVT elsewhere                       28% of cells
+idle power         gated roots, SRAM enables low when idle     15% of full load
+=================  ==========================================  ======================
