@@ -20,25 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xtc_tb",
-    "files": ["sim/fakeram_256x64.v", "sim/fakeram7_128x64.v", "tb/xtc_tb.sv"],
+    "files": [
+      "sim/fakeram_256x64.v",
+      "sim/fakeram7_128x64.v",
+      "tb/xtc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=framing",
+      "+test=registers",
+      "+test=stalls +seed=3",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=reset_sweep +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xtc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/reva/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/reva/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
