@@ -133,15 +133,28 @@ module xtc_xbar #(
 
   // Select the group and join the aggressor's previous word
   // Bins before word 0 count as zero, so word 0 ignores the history.
-  wire [63:0]        aggressor_word = aggressor_group[64*aggressor_bank3[3:2] +: 64];
-  reg  [4*HISTORY-1:0] history;
-  wire [HISTORY-1:0] earlier = slot3[2] ? {HISTORY{1'b0}} : history[HISTORY*slot3[1:0] +: HISTORY];
+  wire [63:0]         aggressor_word = aggressor_group[64*aggressor_bank3[3:2] +: 64];
+  wire [4*HISTORY-1:0] history;
+  wire [HISTORY-1:0]   earlier = slot3[2] ? {HISTORY{1'b0}} : history[HISTORY*slot3[1:0] +: HISTORY];
+
+  // Keep each slot's previous word in its own register
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_history
+      reg [HISTORY-1:0] previous;
+
+      always @(posedge clk) begin
+        if (aggressor_pipe[2] && slot3[1:0] == slot)
+          previous <= aggressor_word[63:64-HISTORY];
+      end
+
+      assign history[HISTORY*slot +: HISTORY] = previous;
+    end
+  endgenerate
 
   always @(posedge clk) begin
-    if (aggressor_pipe[2]) begin
-      window                                  <= {aggressor_word, earlier};
-      history[HISTORY*slot3[1:0] +: HISTORY]  <= aggressor_word[63:64-HISTORY];
-    end
+    if (aggressor_pipe[2])
+      window <= {aggressor_word, earlier};
     if (victim_pipe[2])
       victim_word <= victim_group[64*victim_bank3[3:2] +: 64];
   end

@@ -35,3 +35,33 @@ reason = "scan chains are stitched after global placement, and the RTL ties scan
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "pk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

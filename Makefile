@@ -1,0 +1,53 @@
+# Illkirch-XTC build
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= $(shell command -v python3)
+export TMPDIR ?= /tmp
+
+# Revision A flow
+REVA_WORK = $(CURDIR)/build/reva
+REVA_RESULTS = $(REVA_WORK)/results/asap7/xtc/base
+REVA_LOGS = $(REVA_WORK)/logs/asap7/xtc/base
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS in its
+# own config, so the list is given on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# VERILOG_FILES can be given on the command line to run another netlist.
+REVA_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/reva/config.mk \
+	WORK_HOME=$(REVA_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
+
+.PHONY: synth floorplan place check-size check-floorplan early picture ci-flow clean-reva
+
+synth:
+	$(REVA_FLOW) $(REVA_RESULTS)/1_synth.odb
+
+floorplan: synth
+	$(REVA_FLOW) $(REVA_RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(REVA_FLOW) $(REVA_RESULTS)/3_3_place_gp.odb
+
+check-size: synth
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/size_core.tcl
+
+check-floorplan: place
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/xtc_reva.toml --early $(REVA_RESULTS)/3_3_place_gp.odb \
+		--out build/signoff/xtc_reva.place -j $(NUM_CORES)
+
+picture: place
+	echo "read_db $(REVA_RESULTS)/3_3_place_gp.odb; write_def $(CURDIR)/build/flow/reva_place.def" | \
+		openroad -no_init -exit -threads 1
+	$(PYTHON_EXE) scripts/place_picture.py build/flow/reva_place.def build/flow/reva_place.png
+
+ci-flow: place check-size check-floorplan early picture
+
+clean-reva:
+	rm -rf $(REVA_WORK)
