@@ -51,3 +51,46 @@ ci-flow: place check-size check-floorplan early picture
 
 clean-reva:
 	rm -rf $(REVA_WORK)
+
+# Revision B flow
+REVB_WORK = $(CURDIR)/build/revb
+REVB_RESULTS = $(REVB_WORK)/results/asap7/xtc/base
+
+REVB_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/revb/config.mk \
+	WORK_HOME=$(REVB_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
+
+.PHONY: revb-synth revb-floorplan revb-place check-pins revb-early revb-picture clean-revb
+
+revb-synth:
+	$(REVB_FLOW) $(REVB_RESULTS)/1_synth.odb
+
+revb-floorplan: revb-synth
+	$(REVB_FLOW) $(REVB_RESULTS)/2_floorplan.odb
+
+revb-place: revb-floorplan
+	$(REVB_FLOW) $(REVB_RESULTS)/3_3_place_gp.odb
+
+# The pin check compares with the revision A database that is already built.
+check-pins: revb-place
+	openroad -exit -no_init -threads 1 scripts/check_pins.tcl
+
+revb-early: revb-place
+	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/3_3_place_gp.odb \
+		--out build/signoff/xtc_revb.place -j $(NUM_CORES)
+
+revb-picture: revb-place
+	mkdir -p build/revb_flow
+	echo "read_db $(REVB_RESULTS)/3_3_place_gp.odb; write_def $(CURDIR)/build/revb_flow/revb_place.def" | \
+		openroad -no_init -exit -threads 1
+	$(PYTHON_EXE) scripts/place_picture.py build/revb_flow/revb_place.def build/revb_flow/revb_place.png
+
+clean-revb:
+	rm -rf $(REVB_WORK)
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh

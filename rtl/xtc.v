@@ -1,6 +1,6 @@
 // Illkirch-XTC crosstalk canceller
 module xtc #(
-  parameter KERNEL_TAPS = 4
+  parameter KERNEL_TAPS = 5
 ) (
   input         clk_core,
   input         rst_core_n,

@@ -36,8 +36,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # The outline is fixed so that revision B can keep these pin positions.
 # scripts/size_core.tcl checks it against the netlist.
-export DIE_AREA = 0 0 252.234 159.300
-export CORE_AREA = 2.160 2.160 250.074 157.140
+export DIE_AREA = 0 0 257.472 162.540
+export CORE_AREA = 2.160 2.160 255.312 160.380
 export FOOTPRINT_TCL = $(XTC_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(XTC_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(XTC_SCRIPTS)/macros.tcl
