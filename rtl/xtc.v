@@ -308,10 +308,10 @@ module xtc #(
         .token_present (lane_present),
         .token_first   (lane_first),
         .token_last    (lane_last),
-        .samples          (window[16*lane +: 16*TAPS]),
+        .samples       (window[16*lane +: 16*TAPS]),
         .taps          (taps),
         .victim        (victim_word[16*lane +: 16]),
-        .scale         (lane_scale),
+        .scale_next    (lane_scale),
         .result        (write_data[16*lane +: 16])
       );
     end

@@ -41,6 +41,7 @@ module xtc_regs (
   reg  [1:0]  state;
   reg         frame;
   reg  [15:0] tiles;
+  reg  [15:0] tiles_next;
   reg  [31:0] holding;
   reg  [31:0] read_data;
   reg         error;
@@ -144,6 +145,12 @@ module xtc_regs (
     end
   end
 
+  // Count completed tiles
+  // The increment is prepared a cycle ahead, because tile_done follows
+  // pk_ready and may only select it.
+  always @(posedge clk)
+    tiles_next <= tiles + 16'd1;
+
   // Write the registers
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +180,7 @@ module xtc_regs (
       end
 
       if (tile_done)
-        tiles <= tiles + 16'd1;
+        tiles <= tiles_next;
 
       if (write_ok && in_store && !store_high)
         holding <= request_wdata;

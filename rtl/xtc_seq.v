@@ -151,14 +151,14 @@ module xtc_seq (
   localparam TAG = 16;
 
   wire [TAG-1:0] tag_in = {aggressor_valid, token_slot == 2'd0, token_slot == 2'd3, victim[7], token_word, victim[6:0]};
-  reg  [9:0]     tag_valid;
-  reg  [TAG*10-1:0] tags;
+  reg  [10:0]    tag_valid;
+  reg  [TAG*11-1:0] tags;
 
   always @(posedge clk) begin
     if (!rst_n)
-      tag_valid <= 10'd0;
+      tag_valid <= 11'd0;
     else
-      tag_valid <= {tag_valid[8:0], token_valid && !stall};
+      tag_valid <= {tag_valid[9:0], token_valid && !stall};
   end
 
   always @(posedge clk) begin
@@ -168,7 +168,7 @@ module xtc_seq (
 
   genvar stage;
   generate
-    for (stage = 1; stage < 10; stage = stage + 1) begin : g_tag
+    for (stage = 1; stage < 11; stage = stage + 1) begin : g_tag
       always @(posedge clk) begin
         if (tag_valid[stage-1])
           tags[TAG*stage +: TAG] <= tags[TAG*(stage-1) +: TAG];
@@ -178,13 +178,13 @@ module xtc_seq (
 
   wire [TAG-1:0] stage4  = tags[TAG*3 +: TAG];
   wire [TAG-1:0] stage6  = tags[TAG*5 +: TAG];
-  wire [TAG-1:0] stage9  = tags[TAG*8 +: TAG];
   wire [TAG-1:0] stage10 = tags[TAG*9 +: TAG];
+  wire [TAG-1:0] stage11 = tags[TAG*10 +: TAG];
 
   // Predict a bank conflict with the next cycle's write-back
   // The stall is registered so that no bank pin waits on the comparison.
-  wire       write_soon      = tag_valid[8] && stage9[13];
-  wire [3:0] write_soon_bank = {stage9[5:4], stage9[1:0]};
+  wire       write_soon      = tag_valid[9] && stage10[13];
+  wire [3:0] write_soon_bank = {stage10[5:4], stage10[1:0]};
   wire       token_soon      = advance ? continue_victim || begin_victim : token_valid;
   wire [1:0] slot_soon       = advance ? next_slot : token_slot;
   wire       aggressor_soon  = advance ? token_soon && next_present[next_slot] : aggressor_valid;
@@ -205,8 +205,8 @@ module xtc_seq (
   assign lane_first   = tag_valid[3] && stage4[14];
   assign lane_last    = tag_valid[3] && stage4[13];
   assign lane_scale   = stage6[12] ? scale_pass2 : scale_pass1;
-  assign write_valid  = tag_valid[9] && stage10[13];
-  assign write_word   = stage10[11:7];
-  assign write_pixel  = stage10[6:0];
+  assign write_valid  = tag_valid[10] && stage11[13];
+  assign write_word   = stage11[11:7];
+  assign write_pixel  = stage11[6:0];
 
 endmodule
