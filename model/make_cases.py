@@ -227,6 +227,49 @@ class SinglePass(Canceller):
         return Canceller.run_pass(self, number, histograms, entries)
 
 
+class LaneBitFault(Canceller):
+    """One bit of a lane's datapath stuck, for the bins of one lane (b mod 4)."""
+
+    signal, lane, bit, value = "low_sum", 0, 0, 0
+
+    def force(self, number, name):
+        if name != self.signal:
+            return number
+        return number | (1 << self.bit) if self.value else number & ~(1 << self.bit)
+
+    def correction(self, aggressor_bins, b, offset, scale):
+        if b % 4 != self.lane:
+            return Canceller.correction(self, aggressor_bins, b, offset, scale)
+        zone = b // 32
+        low = 0
+        high = 0
+        for k in range(self.config.taps):
+            tap = self.config.tap(zone, offset, k)
+            sample = self.history_bin(aggressor_bins, b - k)
+            low = self.force(low, f"low_partial{k}") + (sample & 0xFF) * tap
+            high = self.force(high, f"high_partial{k}") + (sample >> 8) * tap
+        low = self.force(low, "low_sum")
+        high = self.force(high, "high_sum")
+        low_scaled = self.force(low * scale, "low_scaled")
+        high_scaled = self.force(high * scale, "high_scaled")
+        return self.force(((high_scaled << 8) + low_scaled) >> 15, "correction")
+
+
+def lane_fault(signal, lane, bit, value):
+    name = f"{signal}[{bit}]@{value}/lane{lane}"
+    return type(name, (LaneBitFault,), {"signal": signal, "lane": lane, "bit": bit, "value": value})
+
+
+# A lost LSB of the low partial sum changes a bin only when the scaled sum sits
+# just above a multiple of 2^15, so a tile sees it by chance and not in every lane.
+def lane_faults(taps):
+    return ([lane_fault(f"low_partial{k}", lane, 0, 0) for k in range(1, taps) for lane in range(4)]
+            + [lane_fault(signal, lane, bit, 0) for lane in range(4)
+               for signal, bit in (("high_scaled", 5), ("low_scaled", 0), ("correction", 0))]
+            + [lane_fault(signal, lane, bit, 1) for lane in range(4)
+               for signal, bit in (("high_sum", 12), ("low_scaled", 20), ("correction", 1))])
+
+
 VARIANTS = [NoHistoryClear, TieHighOffset, EntryNewLeft, EntrySnapshot, WrapSubtract, TruncatedCorrection,
             SameScale, FullScaleSecondPass, PlateauHigh, PeakTieHigh, ThreeSlots, RatioAtLeast, ZoneZero,
             OneTapShort, OneTapLong, SinglePass]
@@ -327,6 +370,48 @@ def directed_case(rng, taps):
 
     config.kernel = kernel
     return config, [clamp(tile)]
+
+
+# arithmetic stress tile
+def boundary_amplitude(rng, scale):
+    """Return a bin whose product with the scale lies a few units from a multiple of 2^15."""
+    inverse = pow(scale, -1, 1 << 15)
+    return (rng.choice((1, 1, 3, -1, -3)) * inverse) % (1 << 15) + rng.choice((0, 1 << 15))
+
+
+def arith_tile(rng, scale1, scale2):
+    """Sparse spikes over the full range, a band of low-byte bins and two large returns per pixel."""
+    tile = blank_tile()
+    spikes = []
+    for p in range(PIXELS):
+        spikes.append(rng.sample(range(BINS), 8))
+        for b in spikes[p]:
+            draw = rng.random()
+            if draw < 0.3:
+                tile[p][b] = int(math.exp(rng.uniform(0, math.log(0xFFFF))))
+            else:
+                tile[p][b] = boundary_amplitude(rng, scale1 if draw < 0.65 else scale2)
+        start = rng.randrange(BINS - 16)
+        for b in range(start, start + 16):
+            tile[p][b] = rng.randrange(256)
+
+    # put each large return on or just after a spike of a neighbour
+    for p in range(PIXELS):
+        for _ in range(2):
+            b = min(BINS - 1, rng.choice(spikes[rng.choice(neighbours(p))[1]]) + rng.randrange(2))
+            tile[p][b] = rng.randrange(30000, 0x10000)
+    return tile
+
+
+def arith_case(rng, taps):
+    """Random full-range kernels and odd scales near 255, with ratio 0 so every victim takes four aggressors."""
+    kernel = [0] * 128
+    for zone in range(4):
+        for offset in range(25):
+            if offset != 12:
+                kernel[zone * 32 + offset] = rng.getrandbits(64)
+    config = Config(ratio=0, scale1=253, scale2=255, kernel=kernel, taps=taps)
+    return config, [arith_tile(rng, config.scale1, config.scale2)]
 
 
 # cases
@@ -465,6 +550,26 @@ def main():
     bright = (clean, tiles[0], config)
     framing_config, framing_tiles, _ = bright_case(rng, taps)
     cases["framing"] = (framing_config, framing_stream(rng, framing_tiles[0]))
+
+    # keep the arithmetic tile that sees the most listed lane faults
+    faults = lane_faults(taps)
+    print(f"arith: drawing three tiles against {len(faults)} lane faults")
+    best = None
+    for attempt in range(1, 4):
+        config, tiles = arith_case(rng, taps)
+        beats = tile_stream(tiles)
+        canceller = Canceller(config)
+        output = canceller.run_stream(beats)[0]
+        missed_faults = [fault.__name__ for fault in faults if fault(config).run_stream(beats)[0] == output]
+        fewest = min(min(s.aggressors) for s in canceller.passes)
+        print(f"  tile {attempt}: {len(faults) - len(missed_faults)} seen, fewest aggressors {fewest}, "
+              f"missed {' '.join(missed_faults) or 'none'}")
+        if fewest == 4 and (best is None or len(missed_faults) < best[0]):
+            best = (len(missed_faults), config, beats)
+    if best is None:
+        sys.exit("error: no arith tile gives every victim four aggressors")
+    _, config, beats = best
+    cases["arith"] = (config, beats)
 
     # write and check
     written = {}

@@ -615,6 +615,16 @@ module xtc_tb;
     play_tile(0);
     wait_output(60000);
     read_reg(TILES, 32'h2, 1'b0);
+
+    // run the arithmetic stress tile
+    set_run(1'b0);
+    load_case("arith");
+    program_case(1'b1);
+    check_case_config(1'b0);
+    set_run(1'b1);
+    play_tile(0);
+    wait_output(60000);
+    read_reg(TILES, 32'h3, 1'b0);
   endtask
 
   // framing
