@@ -21,7 +21,8 @@ REVA_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
 
-.PHONY: synth floorplan place check-size check-floorplan early picture ci-flow clean-reva
+.PHONY: synth floorplan place cts route final gds check-clock check-size check-floorplan early \
+	picture ci-flow clean-reva
 
 synth:
 	$(REVA_FLOW) $(REVA_RESULTS)/1_synth.odb
@@ -31,6 +32,22 @@ floorplan: synth
 
 place: floorplan
 	$(REVA_FLOW) $(REVA_RESULTS)/3_3_place_gp.odb
+
+cts: place
+	$(REVA_FLOW) $(REVA_RESULTS)/4_cts.odb
+
+route: cts
+	$(REVA_FLOW) $(REVA_RESULTS)/5_route.odb
+
+final: route
+	$(REVA_FLOW) $(REVA_RESULTS)/6_final.gds
+
+gds: final
+
+# SKEW_LIMIT_PS and INSERTION_LIMIT_PS can be given to tighten the limits.
+check-clock: final
+	CLOCK_DB=$(REVA_RESULTS)/6_final.odb CLOCK_SPEF=$(REVA_RESULTS)/6_final.spef \
+		FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl
 
 check-size: synth
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/size_core.tcl

@@ -54,8 +54,22 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(XTC_SCRIPTS)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(XTC_SCRIPTS)/cts_channels.tcl
 
 # Clock tree and repair
+# The tree is built in SLVT from the root gate under the clock pin, with
+# the SRAM clock pins off it. Timing is repaired in POST_CTS_TCL, after the
+# SDC is read again for the built tree, so the stock repair is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+export XTC_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(XTC_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(XTC_SCRIPTS)/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                  -root_buf BUFx12_ASAP7_75t_SL
+
+# Fill and final report
+export PRE_FINAL_REPORT_TCL = $(XTC_SCRIPTS)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(XTC_SCRIPTS)/final_post.tcl

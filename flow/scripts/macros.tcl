@@ -3,6 +3,35 @@
 source [file join [file dirname [info script]] bank_columns.tcl]
 set block [ord::get_db_block]
 
+# Centre the second pair's channel under a fixed clock entry
+# The pairs west of it share the space west of the channel equally, and
+# the two pairs east of it share the rest. Revision B uses this because
+# its clock pin keeps the revision A position on a narrower core.
+if {[info exists ::env(XTC_CLOCK_X)] && $::env(XTC_CLOCK_X) ne ""} {
+    set clock_left [expr {$::env(XTC_CLOCK_X) - $bank_channel / 2.0 - $bank_width}]
+    set west_gap [expr {($clock_left - $core_x0 - $pair_width) / 2.0}]
+    set east_gap [expr {($core_x1 - $clock_left - 3 * $pair_width) / 3.0}]
+    if {$west_gap < 2.16 || $east_gap < 2.16} {
+        utl::error FLW 912 "pairs do not fit around the clock entry, gaps $west_gap and $east_gap um"
+    }
+    set bank_left {}
+    set channel_center {}
+    for {set pair 0} {$pair < 4} {incr pair} {
+        if {$pair < 2} {
+            set left [expr {$core_x0 + $west_gap + $pair * ($pair_width + $west_gap)}]
+        } else {
+            set left [expr {$clock_left + $pair_width + $east_gap + ($pair - 2) * ($pair_width + $east_gap)}]
+        }
+        set left [expr {$core_x0 + round(($left - $core_x0) / $site_width) * $site_width}]
+        set right [expr {$left + $bank_width + $bank_channel}]
+        set right [expr {$core_x0 + round(($right - $core_x0) / $site_width) * $site_width}]
+        lappend bank_left $left $right
+        lappend channel_center [expr {($left + $bank_width + $right) / 2.0}]
+    }
+    puts [format "macros: pairs set around the clock entry, gaps %.2f um west and %.2f um east" \
+        $west_gap $east_gap]
+}
+
 # Find the macros by master
 set banks {}
 set stores {}

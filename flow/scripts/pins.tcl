@@ -34,8 +34,13 @@ set peak [concat pk_valid pk_ready [bus pk_data 64]]
 place_column $peak $die_x1 M4 $band_center 0.96
 
 # Core clock over the channel of the second north pair
-# It sits near mid-north, where the root gate and the trunk start.
+# It sits near mid-north, where the root gate and the trunk start. A
+# revision that must keep an earlier clock entry sets XTC_CLOCK_X, and
+# the north pins around it then keep their positions too.
 set clock_x [lindex $channel_center 1]
+if {[info exists ::env(XTC_CLOCK_X)] && $::env(XTC_CLOCK_X) ne ""} {
+    set clock_x $::env(XTC_CLOCK_X)
+}
 puts "pins: clk_core at x = $clock_x"
 place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_y1] \
     -pin_size {0.024 0.2} -force_to_die_boundary
