@@ -38,8 +38,10 @@ First review of the plan
      - A domain's reset holds its clock gates open. The minimum reset
        length covers the synchronizer and two gated edges. Port handshake
        registers are on the ungated clock.
-     - ``test=reset_idle``; gate-level runs from random starts; the
-       first-cycle accesses in ``test=reset_core``.
+     - ``test=registers`` (core reset while idle after programming);
+       the first-cycle accesses in ``test=core_reset`` and
+       ``test=reset_sweep``. Gate-level runs from random starts are not
+       run yet.
    * - 3
      - The APB side could not tell a core in reset from a slow core, so an
        access during a core reset held PREADY low and then took effect.
@@ -47,22 +49,23 @@ First review of the plan
      - The core's reset state crosses into pclk, and the slave completes
        every access with PSLVERR while it is asserted. No register has a
        read side effect or a write-one-to-clear bit.
-     - ``test=reset_apb``
+     - ``test=core_reset`` (accesses during and in flight at a core
+       reset)
    * - 4
      - With a synchronous reset, in_ready, pk_valid and apb_pready stayed
        high until the next edge after reset assertion.
      - high
      - The three outputs are ANDed with their domain's asynchronously
        asserted reset.
-     - The port assertion active in every run; reset in mid-traffic in
-       ``test=reset_core`` and ``test=reset_apb``.
+     - The port assertion active in every run; resets in mid-traffic in
+       ``test=core_reset`` and ``test=apb_reset``.
    * - 5
      - A core reset in mid-tile left ingress and the peak stream misaligned
        with their neighbours, with no way to detect it.
      - medium
      - in_last with a sticky framing error and realignment. Each peak beat
        carries its pixel index and a last flag.
-     - ``test=framing``; ``test=reset_core``
+     - ``test=framing``; ``test=core_reset``
    * - 6
      - The kernel store has no write mask, so the second half of a five-tap
        kernel cleared the first. A write during a tile made the output
@@ -70,7 +73,8 @@ First review of the plan
      - medium
      - A 64-bit holding register for the low half. Kernel and configuration
        writes during a tile complete with PSLVERR and change nothing.
-     - ``test=directed`` (five-tap read-back, writes during a tile)
+     - ``test=registers`` (five-tap read-back); ``test=directed``
+       (writes during a tile)
    * - 7
      - At word 0 of a victim, an aggressor slot still held bins 125 to 127 of
        the previous victim's aggressor, so bins 0 to 2 were over-corrected.
@@ -122,7 +126,7 @@ Second review of the plan
      - medium
      - CTRL.RUN, cleared by a core reset and writable at any time. in_ready
        stays low at a tile boundary while RUN is 0.
-     - ``test=reset_core``; ``test=directed`` (RUN cleared mid-tile)
+     - ``test=core_reset``; ``test=directed`` (RUN cleared mid-tile)
    * - 12
      - The APB slave's state registers sampled a core-reset flag that was
        asserted asynchronously to pclk, so PREADY and PSLVERR could resolve
@@ -130,7 +134,8 @@ Second review of the plan
      - medium
      - Two ordinary pclk flip-flops after the asynchronously cleared
        synchronizer. The slave reads only their output.
-     - ``test=reset_apb``; the unit test of the APB slave and registers
+     - ``test=core_reset``; ``test=reset_sweep``; the unit test of the
+       APB slave and registers
    * - 13
      - The plan did not say whether a misframed tile is processed or
        discarded.

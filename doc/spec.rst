@@ -55,6 +55,10 @@ xtc_regs        configuration and status registers in clk_core
 The SRAMs, clock gates and synchronizers sit behind the wrappers
 xtc_sram_256x64, xtc_sram_128x64, xtc_icg, xtc_sync and xtc_reset_sync.
 
+Each lane has KERNEL_TAPS = 5 taps. The parameter accepts 3 to 5 and was
+set from the cell counts of the first syntheses (runs/synth_taps.rst), where
+five taps came nearest the planned 48,000 cells.
+
 Bank map
 --------
 
@@ -87,21 +91,42 @@ Pipeline
 --------
 
 A victim is processed in word slots of four cycles. Each cycle issues one
-aggressor read, and the victim read shares a cycle with one of them, so a
-word slot needs two read paths. The sequencer issues the reads, the
-arbiter decides one cycle ahead, and the per-bank enable, write enable and
-address are registered beside each bank. The SRAM read data goes through a
-4:1 mux at its group of four banks, registered there, and a second 4:1 mux
-at the datapath, registered again. The lanes multiply, sum and scale over
-several stages and end in a one-cycle saturating subtract into the lane's
-accumulator, which holds the victim word while its aggressor words pass.
+aggressor read, and the victim read shares the cycle of the fourth slot, so
+a word slot needs two read paths. Empty aggressor slots are bubbles, so a
+victim takes 128 cycles whatever its number of aggressors. A skipped
+victim costs only its selection.
+
+=========  ===============================================================
+Cycle      Work
+=========  ===============================================================
+0          sequencer token, bank controls decoded, conflict stall decided
+1          per-bank enable, write enable, address and data registered
+           beside each bank, kernel store address registered
+2          SRAM read, first-level 4:1 mux at each group of four banks,
+           kernel taps registered
+3          second-level 4:1 mux at the lanes, aggressor history joined
+4 to 6     8 x 8 half products of each tap, sums in pairs, full sums
+7          products of the sums with each nibble of the pass scale
+8          parts joined and shifted right by 15, empty slot cleared
+9          corrections of the word summed (one-cycle loop)
+10         saturating subtract from the victim bin
+11         write-back to the victim's bank, word to the re-finder
+=========  ===============================================================
+
+Each correction is not negative, so subtracting the sum of a word's
+corrections and saturating once gives the same bin as saturating after
+each aggressor. A kernel word is read with every aggressor read, so the
+kernel store is enabled only while a victim is processed.
 
 The write-back takes a fixed cycle of the word slot, different from the
 victim read. Between victims, the write-back of victim v can meet an
 aggressor read of victim v+1 in the same bank. The write wins and the issue
-stage stalls for one cycle. A bank is written at least 100 cycles before a
-later victim reads the same word, so no forwarding between victims is
-needed.
+stage stalls for one cycle. A bank word is written at least 100 cycles
+before a later victim reads it, so no forwarding between victims is needed.
+
+The peak output reads the peak store ahead of the stream into a
+four-entry queue. pk_ready reaches only that queue and a register of the
+accepted beat, from which the read credits return a cycle later.
 
 Clocks, resets and modes
 ------------------------
@@ -136,14 +161,16 @@ Floorplan
 The outline is a rectangle 1.6 times as wide as high. It is sized so that
 the standard cells with scan and the macros fill 45% of the core in
 revision A. The macros take 16 x 16.72 x 42.0 + 2 x 16.72 x 21.6 =
-11,958 um2. With about 5,000 um2 of cells the core is near 245 by 153 um.
+11,958 um2. The synthesized netlist with five kernel taps and scan has 6,108 um2 of
+cells (run reva_place_2), so the core is 253.152 by 158.220 um (4,688 sites
+by 586 rows) and the die 257.472 by 162.540 um, at 45.1%.
 
 The banks stand in two rows of eight, one along the north edge and one along
 the south edge, flush with the core edge. In each row the banks form facing
 pairs (MY beside R0), with their pins towards a channel of about 14 um. A
 pair is 2 x 16.72 + 14 = 47.4 um wide, so four pairs take 190 um. The
 per-bank control registers and the first-level read mux of each pair are
-placed in its channel. The middle band, 153 - 2 x 42 = 69 um high, holds the
+placed in its channel. The middle band, 158 - 2 x 42 = 74 um high, holds the
 second-level mux, the lanes and the sequencer. The kernel store stands
 beside the lanes and the peak store beside the selector. Ingress sits at the
 west end of the band and the peak output at the east end.
@@ -158,8 +185,8 @@ north, west 85% of width   same         same         apb_*, clocks, resets, scan
 
 clk_core enters at the middle of the north edge, over a bank channel.
 
-Revision B has the same height and 93% of the width, at no more than 55%
-utilization (about 48% with the same cells). East pins follow the new edge
+Revision B has the same height and 93% of the width (die 239.436 um, 4,434
+sites), at no more than 55% utilization (about 49% with the same cells). East pins follow the new edge
 in their order. West, north and south pins keep the positions of revision
 A, which ``scripts/check_pins`` compares.
 

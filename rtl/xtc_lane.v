@@ -51,6 +51,9 @@ module xtc_lane #(
   end
 
   // Register the pass scale
+  // Keep one copy in each lane, because synthesis would otherwise merge the
+  // four equal registers into one that drives every lane's multipliers.
+  (* keep *)
   always @(posedge clk)
     scale <= scale_next;
 

@@ -288,13 +288,19 @@ module apb_regs_tb;
     frame_error = 1'b0;
   endtask
 
+  // Pulse tile_done once per tile
+  // Tiles end thousands of cycles apart, and the counter prepares its
+  // increment a cycle ahead, so pulses are spaced by two idle cycles.
   task automatic pulse_tiles(input int count);
-    @(posedge clk_core);
-    #0.1;
-    tile_done = 1'b1;
-    repeat (count) @(posedge clk_core);
-    #0.1;
-    tile_done = 1'b0;
+    repeat (count) begin
+      @(posedge clk_core);
+      #0.1;
+      tile_done = 1'b1;
+      @(posedge clk_core);
+      #0.1;
+      tile_done = 1'b0;
+      repeat (2) @(posedge clk_core);
+    end
   endtask
 
   // Register addresses

@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures
+at global placement are at the slow corner, before design repair, and rest
+on the typical-only SRAM timing views with a 10% derate, so they are
+estimates. A dash means the stage was not reached.
+
+==================  ========  ===========  ========  =========  ========  ==========  =====  ============
+Run                 Rev       Stage        WNS (ps)  TNS (ps)   Hold      Overflow    DRC    Util / area
+==================  ========  ===========  ========  =========  ========  ==========  =====  ============
+reva_place_1        A         global place -68.4     -667.7     --        --          --     45.8%
+reva_place_2        A         global place -22.8     -99.1      --        --          --     45.1%
+revb_place_1        B         global place -50.1     -263.0     --        --          --     50.6%
+==================  ========  ===========  ========  =========  ========  ==========  =====  ============
+
+Records
+-------
+
+- synth_taps.rst: cell counts for KERNEL_TAPS 3, 4 and 5, and the choice of 5.
+- reva_place_1.rst: the first placement of the RTL, the supply fault found
+  by the placement check, and the two groups of failing paths.
+- reva_place_2.rst: the RTL changes for the pk_ready and lane paths, on the
+  five-tap netlist and the resized outline.
+- revb_place_1.rst: the revision B outline and floorplan, and its pin check.

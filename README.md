@@ -1,0 +1,57 @@
+# Illkirch-XTC
+
+Illkirch-XTC is the crosstalk canceller slice of a SPAD flash lidar SoC. It
+takes the time-of-flight histograms of one 128-pixel tile, removes optical
+crosstalk between neighbouring pixels in two passes, and sends the two
+largest peaks of every pixel to the point-cloud block. It is a flat block in
+ASAP7 at 1.0 GHz with 16 histogram banks and two 128x64 stores, built in two
+outlines from the same RTL: revision A and the 7% narrower revision B.
+
+![Revision A after global placement (run reva_place_1)](runs/pictures/reva_place_1.png)
+
+**Status: not signed off.** Both revisions reach global placement. Clock
+tree, routing and a whole sign-off run are the next work, and every miss is
+listed in `signoff/pending`.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_2 RTL |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -22.8 ps (global placement, estimate) | reva_place_2 |
+| Cells | about 48,000 planned, 144,000 at most | 43,591 (KERNEL_TAPS = 5) | reva_place_2 |
+| Utilization, revision A | 45% | 45.1% | reva_place_2 |
+| Utilization, revision B | at most 55% | 50.6% | revb_place_1 |
+| Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_1 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass, pass, 27 of 30 and 19 of 20 | signoff function run on the reva_place_2 RTL |
+| Clock skew, insertion delay | 80 ps, 350 ps | not measured yet | |
+| Hold, slew, IR drop, DRC, LVS | sign-off | not run yet | |
+| SLVT share | 28% of cells | not measured yet | |
+| Idle power | 15% of full load | not measured yet | |
+
+## Tools
+
+The flow needs the machine's `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
+module, and Python 3.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model and unit tests, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, and revision A through global placement with its floorplan, size and early sign-off checks |
+| `make place` | Revision A through global placement in `build/reva` |
+| `make revb-place check-pins` | Revision B through global placement, and the pin check against revision A |
+| `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
+
+`build/` may be a link to a cache folder; every result is rebuilt from the
+committed files.
+
+## Documents
+
+- `doc/spec.rst`: the plan, with the floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, registers, processing and resets, as verified.
+- `doc/design_review.rst`: the review of the plan and what covers each case.
+- `doc/integration.rst`: outline, pins, power and hand-off views.
+- `runs/`: the run table and a record of each run that decided something.
