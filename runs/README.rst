@@ -11,6 +11,7 @@ Run                 Rev       Stage        WNS (ps)  TNS (ps)   Hold      Overfl
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 reva_place_1        A         global place -68.4     -667.7     --        --          --     45.8%
 reva_place_2        A         global place -22.8     -99.1      --        --          --     45.1%
+reva_place_3        A         global place +47.4     0.0        --        --          --     44.9%
 revb_place_1        B         global place -50.1     -263.0     --        --          --     50.6%
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
@@ -22,4 +23,5 @@ Records
   by the placement check, and the two groups of failing paths.
 - reva_place_2.rst: the RTL changes for the pk_ready and lane paths, on the
   five-tap netlist and the resized outline.
+- reva_place_3.rst: one scale register per lane, which closed placed timing.
 - revb_place_1.rst: the revision B outline and floorplan, and its pin check.

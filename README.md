@@ -7,7 +7,7 @@ largest peaks of every pixel to the point-cloud block. It is a flat block in
 ASAP7 at 1.0 GHz with 16 histogram banks and two 128x64 stores, built in two
 outlines from the same RTL: revision A and the 7% narrower revision B.
 
-![Revision A after global placement (run reva_place_1)](runs/pictures/reva_place_1.png)
+![Revision A after global placement (run reva_place_3)](runs/pictures/reva_place_3.png)
 
 **Status: not signed off.** Both revisions reach global placement. Clock
 tree, routing and a whole sign-off run are the next work, and every miss is
@@ -17,10 +17,10 @@ listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_2 RTL |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -22.8 ps (global placement, estimate) | reva_place_2 |
-| Cells | about 48,000 planned, 144,000 at most | 43,591 (KERNEL_TAPS = 5) | reva_place_2 |
-| Utilization, revision A | 45% | 45.1% | reva_place_2 |
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_3 RTL |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +47.4 ps (global placement, estimate) | reva_place_3 |
+| Cells | about 48,000 planned, 144,000 at most | 42,822 (KERNEL_TAPS = 5) | reva_place_3 |
+| Utilization, revision A | 45% | 44.9% | reva_place_3 |
 | Utilization, revision B | at most 55% | 50.6% | revb_place_1 |
 | Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_1 |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass, pass, 27 of 30 and 19 of 20 | signoff function run on the reva_place_2 RTL |
