@@ -60,6 +60,7 @@ early: place
 		--out build/signoff/xtc_reva.place -j $(NUM_CORES)
 
 picture: place
+	mkdir -p build/flow
 	echo "read_db $(REVA_RESULTS)/3_3_place_gp.odb; write_def $(CURDIR)/build/flow/reva_place.def" | \
 		openroad -no_init -exit -threads 1
 	$(PYTHON_EXE) scripts/place_picture.py build/flow/reva_place.def build/flow/reva_place.png
@@ -79,7 +80,7 @@ REVB_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
 
-.PHONY: revb-synth revb-floorplan revb-place check-pins revb-early revb-picture clean-revb
+.PHONY: revb-synth revb-floorplan revb-place check-pins revb-early revb-picture revb-ci clean-revb
 
 revb-synth:
 	$(REVB_FLOW) $(REVB_RESULTS)/1_synth.odb
@@ -103,6 +104,12 @@ revb-picture: revb-place
 	echo "read_db $(REVB_RESULTS)/3_3_place_gp.odb; write_def $(CURDIR)/build/revb_flow/revb_place.def" | \
 		openroad -no_init -exit -threads 1
 	$(PYTHON_EXE) scripts/place_picture.py build/revb_flow/revb_place.def build/revb_flow/revb_place.png
+
+# Pins are placed at the floorplan, so CI checks revision B there.
+revb-ci: revb-floorplan
+	PINS_ODB=$(REVB_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl
+	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/2_floorplan.odb \
+		--out build/signoff/xtc_revb.floorplan -j $(NUM_CORES)
 
 clean-revb:
 	rm -rf $(REVB_WORK)

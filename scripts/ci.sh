@@ -39,6 +39,7 @@ step unit_apb_regs tests/unit/run_apb_regs.sh
 step fourstate tests/fourstate/run.sh
 step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench,coverage,mutants --out build/signoff/xtc_reva.ci
 step flow_reva make ci-flow NUM_CORES="$jobs"
+step flow_revb make revb-ci NUM_CORES="$jobs"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -65,3 +65,31 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers so that test patterns control the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake are levels, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+reason = "the core's synchronized reset clears the APB side's core-reset flag chain at once and is released through it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "handshake payload, held stable while its request or acknowledge is high and read only after the synchronized level"

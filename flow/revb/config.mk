@@ -15,5 +15,7 @@ export CORE_AREA = 2.160 2.160 237.276 160.380
 # Clock entry
 # clk_core keeps the revision A position over the channel of the second
 # north pair. The pins and macro scripts centre that channel on it, and
-# the north pins around it keep their revision A positions.
-export XTC_CLOCK_X = 98.652
+# the north pins around it keep their revision A positions. The value is
+# the unsnapped one that revision A's floorplan log prints, because the
+# north pins are spaced from it before they are snapped to tracks.
+export XTC_CLOCK_X = 98.675
