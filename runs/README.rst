@@ -13,6 +13,7 @@ reva_place_1        A         global place -68.4     -667.7     --        --    
 reva_place_2        A         global place -22.8     -99.1      --        --          --     45.1%
 reva_place_3        A         global place +47.4     0.0        --        --          --     44.9%
 revb_place_1        B         global place -50.1     -263.0     --        --          --     50.6%
+revb_place_2        B         global place +52.2     0.0        --        --          --     49%
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
 Records
@@ -25,3 +26,6 @@ Records
   five-tap netlist and the resized outline.
 - reva_place_3.rst: one scale register per lane, which closed placed timing.
 - revb_place_1.rst: the revision B outline and floorplan, and its pin check.
+- revb_place_2.rst: revision B on the resized outline, and the snapped clock
+  entry that first failed the pin check.
+- checks.rst: each check of the project's own and the bad input it failed on.
