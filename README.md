@@ -15,19 +15,19 @@ listed in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_3 RTL |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +47.4 ps (global placement, estimate) | reva_place_3 |
-| Cells | about 48,000 planned, 144,000 at most | 42,822 (KERNEL_TAPS = 5) | reva_place_3 |
-| Utilization, revision A | 45% | 44.9% | reva_place_3 |
-| Utilization, revision B | at most 55% | 49% | revb_place_2 |
-| Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_2 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass, pass, 27 of 30 and 19 of 20 | signoff function run on the reva_place_2 RTL |
-| Clock skew, insertion delay | 80 ps, 350 ps | not measured yet | |
-| Hold, slew, IR drop, DRC, LVS | sign-off | not run yet | |
-| SLVT share | 28% of cells | not measured yet | |
-| Idle power | 15% of full load | not measured yet | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_3 RTL | 17da686 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +47.4 ps (global placement, estimate) | reva_place_3 | 17da686 |
+| Cells | about 48,000 planned, 144,000 at most | 42,822 (KERNEL_TAPS = 5) | reva_place_3 | 17da686 |
+| Utilization, revision A | 45% | 44.9% | reva_place_3 | 17da686 |
+| Utilization, revision B | at most 55% | 49% | revb_place_2 | 89f1403 |
+| Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_2 | 89f1403 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass, pass, 27 of 30 and 19 of 20 | signoff function run on the reva_place_2 RTL | dbf55c4 |
+| Clock skew, insertion delay | 80 ps, 350 ps | not measured yet | |  |
+| Hold, slew, IR drop, DRC, LVS | sign-off | not run yet | |  |
+| SLVT share | 28% of cells | not measured yet | |  |
+| Idle power | 15% of full load | not measured yet | |  |
 
 ## Tools
 
