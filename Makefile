@@ -80,7 +80,8 @@ REVB_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
 
-.PHONY: revb-synth revb-floorplan revb-place check-pins revb-early revb-picture revb-ci clean-revb
+.PHONY: revb-synth revb-floorplan revb-place revb-cts revb-route revb-final revb-check-clock check-pins \
+	revb-early revb-picture revb-ci clean-revb
 
 revb-synth:
 	$(REVB_FLOW) $(REVB_RESULTS)/1_synth.odb
@@ -105,6 +106,19 @@ revb-picture: revb-place
 		openroad -no_init -exit -threads 1
 	$(PYTHON_EXE) scripts/place_picture.py build/revb_flow/revb_place.def build/revb_flow/revb_place.png
 
+revb-cts: revb-place
+	$(REVB_FLOW) $(REVB_RESULTS)/4_cts.odb
+
+revb-route: revb-cts
+	$(REVB_FLOW) $(REVB_RESULTS)/5_route.odb
+
+revb-final: revb-route
+	$(REVB_FLOW) $(REVB_RESULTS)/6_final.gds
+
+revb-check-clock: revb-final
+	CLOCK_DB=$(REVB_RESULTS)/6_final.odb CLOCK_SPEF=$(REVB_RESULTS)/6_final.spef \
+		FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl
+
 # Pins are placed at the floorplan, so CI checks revision B there.
 revb-ci: revb-floorplan
 	PINS_ODB=$(REVB_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl
@@ -113,6 +127,19 @@ revb-ci: revb-floorplan
 
 clean-revb:
 	rm -rf $(REVB_WORK)
+
+# Both levels to GDS, sign-off and the own checks
+# Each step runs even when an earlier one fails, and the target fails at
+# the end if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) final check-clock || status=1; \
+	$(MAKE) revb-final revb-check-clock check-pins || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	signoff run signoff/xtc_reva.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_revb.toml -j $(NUM_CORES) || status=1; \
+	exit $$status
 
 # Checks run on every landing
 .PHONY: ci

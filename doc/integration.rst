@@ -9,14 +9,16 @@ connect it. The port behaviour is in the interface specification
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions under ``build/handoff/``.
+The views below come from the routed database of each revision. Neither
+revision is routed yet, so no view has been written, and the Makefile has
+no hand-off target yet.
 
 =========  ================================================
 View       Content
 =========  ================================================
 GDS        layout, streamed with the ASAP7 layer map
 LEF        abstract with pins and obstructions on M1 to M9
-Liberty    timing model at the slow and fast corners
+Liberty    timing model at the slow and fast corners, one session each
 netlist    final Verilog netlist with scan
 SPEF       parasitics at each corner
 SDC        constraints of modes func and shift
@@ -29,7 +31,7 @@ Outline and pins
 Revision     Die (um)               Utilization after placement
 ===========  =====================  ==============================
 A            257.472 x 162.540      see the run table in runs/
-B            see flow/revb          see the run table in runs/
+B            239.436 x 162.540      see the run table in runs/
 ===========  =====================  ==============================
 
 The ingress pins (in_*) are on the west edge and the peak stream pins (pk_*)
