@@ -23,7 +23,7 @@ listed in `signoff/pending`.
 | Utilization, revision A | 45% | 44.9% | reva_place_3 | 17da686 |
 | Utilization, revision B | at most 55% | 49% | revb_place_2 | 89f1403 |
 | Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_2 | 89f1403 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass, pass, 27 of 30 and 19 of 20 | signoff function run on the reva_place_2 RTL | dbf55c4 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% caught | pass (9 runs), 100% lines and 99.7% branches, 90% and 95% caught | `make ci` in a clean clone, 7 passed, 0 failed | 22ff699 |
 | Clock skew, insertion delay | 80 ps, 350 ps | not measured yet | |  |
 | Hold, slew, IR drop, DRC, LVS | sign-off | not run yet | |  |
 | SLVT share | 28% of cells | not measured yet | |  |
