@@ -55,6 +55,17 @@ check-size: synth
 check-floorplan: place
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+.PHONY: check-slvt check-scan
+
+# CHECK_DB can name another database, such as the placed one.
+check-slvt:
+	openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
+
+# SCAN_STAGE = final flushes the routed netlist instead of the placed one.
+SCAN_STAGE ?= place
+check-scan:
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh $(SCAN_STAGE)
+
 early: place
 	signoff run signoff/xtc_reva.toml --early $(REVA_RESULTS)/3_3_place_gp.odb \
 		--out build/signoff/xtc_reva.place -j $(NUM_CORES)
