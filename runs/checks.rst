@@ -27,6 +27,11 @@ model/test_model.py            model copies with a wrong plateau rule,     3, 2 
                                history below bin 0 and v-1 rule
 tb/xtc_tb.sv, test=directed    lane copy with bit 0 of the low partial     5 errors, first ``case arith tile 0 pixel
                                sum forced to 0                             36: expected ...c5b0, got ...c5b1``
+scripts/check_slvt.tcl         placed database with half the RVT cells     SLVT 45.59%, exit 1
+                               swapped to SLVT
+tests/scan/run.sh              netlist copy whose chain 3 skips one flop   ``SCAN FAIL 1 of 8 chains`` (838 against 839)
+tests/scan/run.sh              database copy with one scan input of        ``chain 5 has an unconnected link``
+                               chain 5 disconnected
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA
