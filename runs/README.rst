@@ -13,6 +13,7 @@ reva_place_1        A         global place -68.4     -667.7     --        --    
 reva_place_2        A         global place -22.8     -99.1      --        --          --     45.1%
 reva_place_3        A         global place +47.4     0.0        --        --          --     44.9%
 revb_place_1        B         global place -50.1     -263.0     --        --          --     50.6%
+reva_route_2        A         global route -9.5      -9.5       +20.0     0           --     11.8% routing
 revb_place_2        B         global place +52.2     0.0        --        --          --     49%
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
@@ -25,6 +26,9 @@ Records
 - reva_place_2.rst: the RTL changes for the pk_ready and lane paths, on the
   five-tap netlist and the resized outline.
 - reva_place_3.rst: one scale register per lane, which closed placed timing.
+- reva_route_1.rst: the first clock tree runs, channel blockages and the
+  SRAM clock pins in hold repair.
+- reva_route_2.rst: the clock tree and global route of the closed netlist.
 - revb_place_1.rst: the revision B outline and floorplan, and its pin check.
 - revb_place_2.rst: revision B on the resized outline, and the snapped clock
   entry that first failed the pin check.
