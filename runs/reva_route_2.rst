@@ -34,3 +34,25 @@ The SRAM clock pins arrive at about 380 to 505 ps at the slow corner
 (``cts:`` lines of the tree log), so the insertion delay is over the 350 ps
 target before routing. The clock script on the routed database has not run.
 Detailed routing was started from this database.
+
+Detailed routing
+----------------
+
+Detailed routing stopped in its first pass, in this run and in run
+reva_route_1 on the older netlist, on the same bank::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_xbar.g_bank\[7\].u_bank.write_data\[30\] in worker of routeBox ( 223440 143640 ) ( 227430 147630 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+The failing nets are all on bank 7's west pin column. Removing the core M7
+strap beside the bank, and blocking M5 over the pin columns, did not help
+(tried on a copy of the global-route database of reva_route_1). The banks'
+M4 pins are 24 nm squares at the macro edge. In the south row they sit on
+the M4 track grid (48 nm from the die origin); in the north row, flush
+with the core edge at y = 118.380 um, they sit 12 nm off it. Bank 7 is
+also the only north bank whose pin column lies exactly on an M5 track,
+and bank 15 below it, on tracks in both directions, routes. The north row
+is therefore lowered by 12 nm onto the M4 grid (``flow/scripts/macros.tcl``),
+and the floorplan check allows a north bank up to one track pitch below the
+core edge. Run reva_route_3 repeats the flow from the floorplan with this
+change.

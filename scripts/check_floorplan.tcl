@@ -77,7 +77,8 @@ foreach row {north south} {
     set members {}
     dict for {index inst} $banks {
         set box [$inst getBBox]
-        set north_edge [expr {[$box yMax] == [$core yMax]}]
+        # North banks sit up to one M4 track pitch (48 nm) below the edge
+        set north_edge [expr {[$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] < 48}]
         set south_edge [expr {[$box yMin] == [$core yMin]}]
         if {!$north_edge && !$south_edge} { fail "bank $index is not flush with a core edge" }
         if {($row eq "north" && $north_edge) || ($row eq "south" && $south_edge)} {

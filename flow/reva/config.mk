@@ -70,6 +70,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
                   -root_buf BUFx12_ASAP7_75t_SL
 
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(XTC_SCRIPTS)/route_pre.tcl
+
 # Fill and final report
 export PRE_FINAL_REPORT_TCL = $(XTC_SCRIPTS)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(XTC_SCRIPTS)/final_post.tcl

@@ -50,11 +50,15 @@ proc late_arrival {pin_name} {
 }
 
 # Find the register latencies
+sta::find_timing
 set latencies {}
 foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path ne "NULL"} { lappend latencies [expr {[$path arrival] * 1e12}] }
+}
+if {![llength $latencies]} {
+    utl::error FLW 951 "no register clock pin has a clock arrival"
 }
 set latencies [lsort -real $latencies]
 set target [lindex $latencies [expr {[llength $latencies] / 4}]]
@@ -62,11 +66,13 @@ puts [format "cts: register latency %.1f to %.1f ps, lower quartile %.1f ps" \
     [lindex $latencies 0] [lindex $latencies end] $target]
 
 # Hang each SRAM clock pin on its own tree
-# Each pin takes the tree net whose arrival, with about 1 ps/um for the new
-# stub, comes closest to the lower quartile of the register latencies. The
-# SRAM inputs need 50 ps of hold, and a clock later than the registers that
-# drive them adds a chain of hold buffers to every input.
+# Each pin takes the tree net, with a driver within 30 um, whose arrival
+# comes closest to the lower quartile of the register latencies. The SRAM
+# inputs need 50 ps of hold, and a clock later than the registers that
+# drive them adds a chain of hold buffers to every input. A longer stub
+# arrives later than its driver suggests.
 set stub_delay 1.0
+set stub_limit 30.0
 dict for {inst_name net_name} $::sram_clock_nets {
     set inst [$block findInst $inst_name]
     set clock_iterm [$inst findITerm clk]
@@ -83,6 +89,7 @@ dict for {inst_name net_name} $::sram_clock_nets {
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             set estimate [expr {$arrival + $stub_delay * $distance}]
             set error [expr {abs($estimate - $target)}]
+            if {$distance > $stub_limit} { set error [expr {1e6 + $distance}] }
             if {$best_error eq "" || $error < $best_error} {
                 set best $net
                 set best_error $error
@@ -100,7 +107,12 @@ report_clock_latency -clocks clk_core -digits 1 > $::env(REPORTS_DIR)/4_clock_la
 puts "cts: before repair setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair setup and hold
-repair_timing_helper
+# The hold buffers (HB*xp67) are freed here alone, since the platform's
+# *xp* pattern bars them. With BUFx2 alone, the SRAM inputs used up the
+# buffer limit (RSZ-0060).
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing_helper -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,7 +54,11 @@ if {[dict size $banks] != 16 || [llength $stores] != 2} {
 # Group g (banks 4g to 4g+3) takes two neighbouring pairs, so its
 # first-level mux can sit between its channels. Groups 0 and 1 are the
 # north row, groups 2 and 3 the south row.
+# Lower the north row onto the M4 track grid (0.048 um from the die
+# origin). The banks' M4 pins then sit on tracks as in the south row;
+# off-track pins at bank 7 left the detailed router without a path.
 set north_y [expr {$core_y1 - $bank_height}]
+set north_y [expr {floor($north_y / 0.048 + 1e-6) * 0.048}]
 set south_y $core_y0
 dict for {index inst} $banks {
     set y [expr {$index < 8 ? $north_y : $south_y}]
