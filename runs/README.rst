@@ -14,6 +14,7 @@ reva_place_2        A         global place -22.8     -99.1      --        --    
 reva_place_3        A         global place +47.4     0.0        --        --          --     44.9%
 revb_place_1        B         global place -50.1     -263.0     --        --          --     50.6%
 reva_route_2        A         global route -9.5      -9.5       +20.0     0           --     11.8% routing
+reva_route_3        A         detail route +0.7 (grt) 0.0        +20.0     0           stopped at 70% of pass 1  --
 revb_place_2        B         global place +52.2     0.0        --        --          --     49%
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
@@ -29,6 +30,8 @@ Records
 - reva_route_1.rst: the first clock tree runs, channel blockages and the
   SRAM clock pins in hold repair.
 - reva_route_2.rst: the clock tree and global route of the closed netlist.
+- reva_route_3.rst: detailed routing past bank 7, then the kernel store's
+  pins, and the stores put on the M4 track grid.
 - revb_place_1.rst: the revision B outline and floorplan, and its pin check.
 - revb_place_2.rst: revision B on the resized outline, and the snapped clock
   entry that first failed the pin check.

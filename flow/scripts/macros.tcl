@@ -75,7 +75,9 @@ dict for {index inst} $banks {
 # selector and the peak output towards the east end.
 set store_height 21.6
 set store_y [expr {($core_y0 + $core_y1 - $store_height) / 2.0}]
-set store_y [expr {$core_y0 + round(($store_y - $core_y0) / 0.27) * 0.27}]
+# Snap to 2.16 um, a multiple of both the row height and the M4 track
+# pitch, so that the store pins sit on M4 tracks like the banks' pins.
+set store_y [expr {$core_y0 + round(($store_y - $core_y0) / 2.16) * 2.16}]
 foreach inst $stores {
     if {[string match *u_kernel_store* [$inst getName]]} {
         set x [expr {$core_x0 + 0.45 * ($core_x1 - $core_x0)}]
