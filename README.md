@@ -10,9 +10,10 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 ![Revision A after global placement (run reva_place_3)](runs/pictures/reva_place_3.png)
 
 **Status: not signed off.** Both revisions reach global placement, and
-revision A reaches global routing with no overflow. Detailed routing stopped
-at one bank's pins, so there is no routed database, GDS or whole sign-off
-run yet. Every miss is listed in `signoff/pending`. The RTL is not frozen.
+revision A reaches global routing with no overflow and +0.7 ps of setup
+slack (run reva_route_3). Detailed routing stopped at 70% of its first pass
+on the kernel store's pins, so there is no routed database, GDS or whole
+sign-off run yet. Every miss is listed in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ run yet. Every miss is listed in `signoff/pending`. The RTL is not frozen.
 | Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_2 | 89f1403 |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% caught | pass (9 runs), 100% lines and 99.7% branches, 90% and 95% caught | `make ci` in a clean clone, 7 passed, 0 failed | 22ff699 |
 | Clock skew, insertion delay | 80 ps, 350 ps | 160.3 ps, 559.6 ps after the tree (placement parasitics) | reva_route_1 (RTL before b914f39) | 2c4e24d |
-| Setup and hold after global route | slack >= 0 | -9.5 ps setup (one endpoint), +20.0 ps hold | reva_route_2 | 17da686 |
+| Setup and hold after global route | slack >= 0 | +0.7 ps setup, +20.0 ps hold | reva_route_3 | 2c4e24d |
 | Scan shift, eight chains | every chain flushes | pass at placement and after the tree | `make check-scan` | 17da686 |
 | Slew, IR drop, DRC, LVS | sign-off | not run: no routed database | |  |
 | SLVT share | 28% of cells | 11.48% (global placement) | reva_place_3, `make check-slvt` | 17da686 |
