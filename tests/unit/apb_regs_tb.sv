@@ -252,7 +252,7 @@ module apb_regs_tb;
       fail($sformatf("read 0x%03h: unexpected pslverr", address));
   endtask
 
-  // Reset helpers
+  // Reset tasks
   task automatic settle();
     repeat (8) @(posedge pclk);
   endtask
