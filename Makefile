@@ -141,15 +141,40 @@ clean-revb:
 
 # Both levels to GDS, sign-off and the own checks
 # Each step runs even when an earlier one fails, and the target fails at
-# the end if any did.
-.PHONY: signoff
+# the end if any did. The idle configuration runs only the power check,
+# over the workload's idle window, for the idle-power ratio.
+.PHONY: signoff signoff-reva signoff-revb
 signoff:
 	status=0; \
-	$(MAKE) final check-clock || status=1; \
-	$(MAKE) revb-final revb-check-clock check-pins || status=1; \
+	$(MAKE) signoff-reva || status=1; \
+	$(MAKE) signoff-revb || status=1; \
 	tests/fourstate/run.sh || status=1; \
+	exit $$status
+
+signoff-reva:
+	status=0; \
+	$(MAKE) final || exit 1; \
+	$(MAKE) check-clock || status=1; \
+	CHECK_DB=$(REVA_RESULTS)/6_final.odb $(MAKE) check-slvt || status=1; \
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_reva.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_reva.idle.toml --only power -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva/report.json \
+		build/signoff/xtc_reva_idle/report.json || status=1; \
+	exit $$status
+
+signoff-revb:
+	status=0; \
+	$(MAKE) revb-final || exit 1; \
+	$(MAKE) revb-check-clock || status=1; \
+	PINS_ODB=$(REVB_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
+	CHECK_DB=$(REVB_RESULTS)/6_final.odb $(MAKE) check-slvt || status=1; \
+	SCAN_DB=$(REVB_RESULTS)/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
+		tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_revb.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_revb.idle.toml --only power -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb/report.json \
+		build/signoff/xtc_revb_idle/report.json || status=1; \
 	exit $$status
 
 # Checks run on every landing

@@ -1,95 +1,10 @@
 # Illkirch-XTC, revision B
-include = "signoff/xtc_revb.limits.toml"
-design = "design.json"
+include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.common.toml"]
 
 [vars]
 results = "build/revb/results/asap7/xtc/base"
 
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
-
+# Power at sustained load
 [power]
-mode = "func"
-workload = "test=workload"
-
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "pk_*"
-modes = ["shift"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers so that test patterns control the resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake are levels, each taken through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.stage2"]
-reason = "the core's synchronized reset clears the APB side's core-reset flag chain at once and is released through it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
-reason = "handshake payload, held stable while its request or acknowledge is high and read only after the synchronized level"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

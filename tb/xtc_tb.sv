@@ -185,7 +185,11 @@ module xtc_tb;
   endfunction
 
   // port rules during reset
+  // The rules are read 1 ps after the sample point. A reset asserted in the
+  // very time step of the sample has then reached the ports, which it may
+  // not have in the same step.
   always @(core_sample) begin
+    #0.001;
     if (checks_on) begin
       if ($isunknown({in_ready, pk_valid})) fail("in_ready or pk_valid unknown");
       if (rst_core_n !== 1'b1 && in_ready !== 1'b0) fail("in_ready high while rst_core_n is asserted");
@@ -197,6 +201,7 @@ module xtc_tb;
   end
 
   always @(apb_sample) begin
+    #0.001;
     if (checks_on) begin
       if ($isunknown(apb_pready)) fail("apb_pready unknown");
       if (presetn !== 1'b1 && apb_pready !== 1'b0) fail("apb_pready high while presetn is asserted");
