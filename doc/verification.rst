@@ -45,15 +45,34 @@ In ``make ci`` on a clean clone (commit 22ff699), all nine runs passed,
 coverage reached 100% of lines and 99.7% of branches, and the benches caught
 27 of 30 mutants over all modules and 19 of 20 in control logic.
 
-The surviving mutants are:
+The surviving mutants are listed below. Each was traced through the RTL
+(mutation run build/mut/run2 of the sign-off command, same draw as above),
+and none changes a port or a register value that the specification fixes,
+so no test of specified behaviour can catch it. They stand as survivors.
 
-- A bank's enable and write-enable registers without their reset. Ingress
-  rewrites every bank word before it is read, so no output changes.
-- An ingress clock-gate enable term stuck at 1, which only costs power.
-- The second stage of the APB side's core-reset flag without its reset. The
-  flag then reaches the slave one pclk cycle later, which the
-  specification's four-cycle bound still allows.
-- The selector's step_done stuck at 1 in its walk (control logic).
+==========================================  ==============================================
+Mutant                                      Why no test catches it
+==========================================  ==============================================
+Bank 15 enable and write enable without     On the first edge of a core reset the bank
+reset (mutant 0)                            still takes one access from the cycle before.
+                                            RUN is then clear, and a good tile rewrites
+                                            all 16 x 256 bank words before pass 1 reads
+                                            any of them.
+Ingress term of the processing clock        The processing clock keeps running while
+enable stuck at 1 (mutant 4)                idle. Only idle power changes, which a bench
+                                            can't see at the ports.
+u_apb.u_core_flag_sync.stage2 without       The slave sees a core reset on the third pclk
+reset (mutant 11)                           edge instead of the second, within the
+                                            four-cycle bound of the specification. 30 of
+                                            30 extra-seed runs passed on it.
+Selector step_done stuck at 1 in the        Differs only when the walk's last step wants
+walk's last step (mutant 109)               a read that the peak store refuses. A probe
+                                            counter in a scratch copy of the RTL saw no
+                                            refused read in all nine runs, and the closest
+                                            store write to a last-step read was 25 cycles
+                                            away. A proof with abc pdr stopped undecided
+                                            at depth 486, far short of one tile.
+==========================================  ==============================================
 
 Not checked
 -----------
@@ -62,5 +81,11 @@ Not checked
 - The exact cycle of BUSY, which is only sampled over APB.
 - RUN cleared while a late tile's beats are dropped.
 - Core and APB resets that overlap without being given together.
-- Gate-level runs (sign-off's gatesim) have not been run, because there is
-  no final netlist yet.
+- Gate-level runs (sign-off's gatesim) are run by the whole sign-off run of
+  each revision, and their result is in the run table.
+
+The port rules during reset are read 1 ps after the sample point. Read at
+the sample point itself, a reset asserted in that time step could be seen
+before it reached in_ready, and test=reset_sweep +seed=16 failed on the
+unchanged RTL for that reason alone. It passes with the later read, as do
+the nine listed runs (sign-off bench check, build/signoff/bench_fix).

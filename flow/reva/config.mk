@@ -57,9 +57,12 @@ export POST_GLOBAL_PLACE_TCL = $(XTC_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(XTC_SCRIPTS)/cts_channels.tcl
 
 # Clock tree and repair
-# The tree is built in SLVT from the root gate under the clock pin, with
-# the SRAM clock pins off it. Timing is repaired in POST_CTS_TCL, after the
-# SDC is read again for the built tree, so the stock repair is skipped.
+# The tree builder gets only the two trunks below the root gate and the
+# free-register buffer under the clock pin, and the APB clock. Local gates,
+# split by location, and group buffers drive their registers directly, and
+# each SRAM clock pin gets its own buffer after the tree. Timing is repaired
+# in POST_CTS_TCL, after the SDC is read again for the built tree, so the
+# stock repair is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
@@ -67,8 +70,9 @@ export XTC_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(XTC_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(XTC_SCRIPTS)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-                  -root_buf BUFx12_ASAP7_75t_SL
+                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(XTC_SCRIPTS)/route_pre.tcl
