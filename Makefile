@@ -159,8 +159,8 @@ signoff-reva:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_reva.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/xtc_reva.idle.toml --only power -j $(NUM_CORES) || status=1; \
-	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva/report.json \
-		build/signoff/xtc_reva_idle/report.json || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva \
+		build/signoff/xtc_reva_idle || status=1; \
 	exit $$status
 
 signoff-revb:
@@ -173,9 +173,34 @@ signoff-revb:
 		tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_revb.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/xtc_revb.idle.toml --only power -j $(NUM_CORES) || status=1; \
-	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb/report.json \
-		build/signoff/xtc_revb_idle/report.json || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb \
+		build/signoff/xtc_revb_idle || status=1; \
 	exit $$status
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+.PHONY: handoff revb-handoff
+define write_views
+	mkdir -p $(2)
+	for corner in slow fast; do \
+		VIEW_DB=$(1)/6_final.odb VIEW_SPEF=$(1)/6_final.spef VIEW_CORNER=$$corner VIEW_OUT=$(2) \
+			FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 1 scripts/write_views.tcl || exit 1; \
+	done
+	cp $(1)/6_final.gds $(2)/xtc.gds
+	cp $(1)/6_final.spef $(2)/xtc.spef
+	cp constraints/func.sdc constraints/shift.sdc $(2)/
+endef
+
+handoff: final
+	$(call write_views,$(REVA_RESULTS),build/handoff/reva)
+
+revb-handoff: revb-final
+	$(call write_views,$(REVB_RESULTS),build/handoff/revb)
+
+.PHONY: feed-points
+feed-points: floorplan revb-floorplan
+	FEED_DB=$(REVA_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/feed_points.tcl
+	FEED_DB=$(REVB_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/feed_points.tcl
 
 # Checks run on every landing
 .PHONY: ci

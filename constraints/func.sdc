@@ -26,7 +26,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing models are written without the driver, since the model
+# would count it into every arc and the SoC times its own drivers.
+if {![info exists ::xtc_timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

@@ -86,10 +86,13 @@ First review of the plan
      - The clock insertion delay summed to about 326 ps in LVT and 420 ps in
        RVT against 350 ps.
      - medium
-     - Clock entry at mid-north over a channel, ICGx4-class root gates, an
-       M7 trunk with a double-width rule, LVT or SLVT clock cells, and a
-       per-segment budget.
-     - The clock script on the routed database (not yet run).
+     - Clock entry at mid-north over a channel, an ICGx5 root gate in SLVT
+       under the pin, local gates split by location so that each drives its
+       registers directly, SLVT clock cells, and a per-segment budget. The
+       trunk rule doubles spacing only, because the kit's width tables have
+       no double width.
+     - scripts/check_clock.tcl on the routed database at the slow corner:
+       263.8 ps insertion and 60.3 ps skew (run reva_route_5).
    * - 9
      - The planned size of 48,000 cells was compared with a ceiling of
        96,000, which lets the netlist reach 144,000 cells.

@@ -9,20 +9,24 @@ connect it. The port behaviour is in the interface specification
 Hand-off views
 --------------
 
-The views below come from the routed database of each revision. Neither
-revision is routed yet, so no view has been written, and the Makefile has
-no hand-off target yet.
+``make handoff`` (revision A) and ``make revb-handoff`` write the views below
+from the routed database into ``build/handoff/reva`` and
+``build/handoff/revb``. Each corner's timing model is written in an OpenROAD
+session that has only that corner's Liberty loaded, and without the SDC's
+input driver, which the model would otherwise add to every arc.
 
-=========  ================================================
-View       Content
-=========  ================================================
-GDS        layout, streamed with the ASAP7 layer map
-LEF        abstract with pins and obstructions on M1 to M9
-Liberty    timing model at the slow and fast corners, one session each
-netlist    final Verilog netlist with scan
-SPEF       parasitics at each corner
-SDC        constraints of modes func and shift
-=========  ================================================
+==============  ================================================
+File            Content
+==============  ================================================
+xtc.gds         layout, streamed with the ASAP7 layer map
+xtc.lef         abstract with pins and obstructions
+xtc_slow.lib    timing model at SS, 0.63 V, 100 C
+xtc_fast.lib    timing model at FF
+xtc.v           final Verilog netlist with scan
+xtc.spef        extracted parasitics
+func.sdc        constraints of mode func
+shift.sdc       constraints of mode shift
+==============  ================================================
 
 Outline and pins
 ----------------
@@ -51,9 +55,18 @@ clocks run at 10 ns.
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch.
-The SoC grid lands on them from above. The static drop of each rail stays
-within 3% of the supply, with each bank taken at 2.5 mW and each 128x64
-macro at 1.5 mW. The drop inside the block is measured from the feed points
-given to the sign-off configuration. The drop in the SoC grid above comes on
-top of it and is the SoC's share of the limit.
+The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch,
+VDD and VSS alternating 3.2 um apart. The SoC must land one 16 um bump of
+each rail every 43.2 um in both directions on them. VDD bumps sit on every
+other VDD strap from the west edge, starting at x = 16.16 um, and VSS bumps
+on every other VSS strap starting at x = 34.56 um, both in rows at y =
+21.6, 64.8, 108.0 and 151.2 um. That is 24 bumps of each rail in revision A
+and 24 VDD and 20 VSS bumps in revision B. The sign-off configuration models
+each bump as three points on its strap, at its centre and 7 um either side
+(written by ``scripts/feed_points.tcl`` from the floorplan database).
+
+The static drop of each rail must stay within 3% of the supply, with each
+bank taken at 2.5 mW and each 128x64 macro at 1.5 mW. The drop measured by
+sign-off is the block's own, from the bump points down. The drop in the
+bumps and in the SoC's grid comes on top of it and is the SoC's share of the
+limit.

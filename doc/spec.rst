@@ -202,10 +202,21 @@ stated in the integration notes.
 Clock tree
 ----------
 
-The root clock gates are ICGx4-class cells near the clock entry. The trunk
-runs on M7 with a double-width, double-spacing rule, and clock cells are LVT
-or SLVT. The SRAM clock pins hang on the register tree, not on a separate
-macro tree.
+The root clock gate of the processing logic is an ICGx5 in SLVT, placed
+under the clk_core pin at the top of its channel, and a BUFx12f beside it
+drives the ungated registers. The port therefore drives two small inputs
+a few microns away. Below each of the two, the tree builder makes a buffered
+trunk in SLVT. Synthesis gives one clock gate to each enable, and a gate
+whose registers span more than 20 um or 16 registers is split by location
+into copies with the same enable and test enable, each at its group's
+centre. The copies, and BUFx6f group buffers for the ungated registers,
+drive their registers directly from the trunk. Each SRAM clock pin gets a
+buffer of its own, tapped from the register tree where its arrival is
+closest to the registers' lower quartile.
+
+Trunk nets are routed with double spacing on M4 to M7. The kit's width
+tables allow no double width (M4 and M5 take 24 or 120 nm, M6 and M7 32 or
+160 nm), so the trunk keeps the minimum width.
 
 ==================================  ========
 Segment                             Budget

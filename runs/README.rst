@@ -16,6 +16,9 @@ revb_place_1        B         global place -50.1     -263.0     --        --    
 reva_route_2        A         global route -9.5      -9.5       +20.0     0           --     11.8% routing
 reva_route_3        A         detail route +0.7 (grt) 0.0        +20.0     0           stopped at 70% of pass 1  --
 revb_place_2        B         global place +52.2     0.0        --        --          --     49%
+reva_route_4        A         detail route +1.0 (cts) 0.0        +19.5     0           2,267 after pass 2, stopped  --
+reva_clock_1        A         clock tree   +2.4       0.0        +16.8     --          --     --
+revb_place_3        B         global place +50.7     0.0        --        --          --     --
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
 Records
@@ -35,4 +38,8 @@ Records
 - revb_place_1.rst: the revision B outline and floorplan, and its pin check.
 - revb_place_2.rst: revision B on the resized outline, and the snapped clock
   entry that first failed the pin check.
+- reva_route_4.rst: detailed routing with the stores on the M4 grid, and
+  the rect-only markers of the double-width trunk rule.
+- reva_clock_1.rst: the clock hooks that meet the insertion and skew
+  targets, and what the tree builder's options did.
 - checks.rst: each check of the project's own and the bad input it failed on.

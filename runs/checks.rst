@@ -32,6 +32,12 @@ scripts/check_slvt.tcl         placed database with half the RVT cells     SLVT 
 tests/scan/run.sh              netlist copy whose chain 3 skips one flop   ``SCAN FAIL 1 of 8 chains`` (838 against 839)
 tests/scan/run.sh              database copy with one scan input of        ``chain 5 has an unconnected link``
                                chain 5 disconnected
+scripts/check_clock.tcl        the database after the tree of the          ``insertion 589.5 ps is over 350.0 ps``,
+                               previous clock hooks (run reva_route_3)     ``skew 182.0 ps is over 80.0 ps``, exit 1
+scripts/check_idle_power.py    the idle and load runs of reva_route_5      ``idle power is 1809.9% of load``, exit 1
+                               given in swapped order
+scripts/check_idle_power.py    the load run of reva_route_5 whose power    ``the power check did not pass (fail)``,
+                               check failed on a stale pending row         exit 1
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA

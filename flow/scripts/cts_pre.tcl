@@ -85,7 +85,7 @@ proc sink_groups {sinks} {
     if {[llength $sinks] <= $::clone_max_sinks && $width + $height <= $::clone_max_span} {
         return [list $sinks]
     }
-    if {[llength $sinks] < 8} { return [list $sinks] }
+    if {[llength $sinks] < 2} { return [list $sinks] }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
