@@ -81,11 +81,20 @@ Not checked
 - The exact cycle of BUSY, which is only sampled over APB.
 - RUN cleared while a late tile's beats are dropped.
 - Core and APB resets that overlap without being given together.
-- Gate-level runs (sign-off's gatesim) are run by the whole sign-off run of
-  each revision, and their result is in the run table.
+
+Gate level
+----------
+
+Sign-off's gatesim check runs every bench run on the synthesized and on the
+final netlist, from three random starts and from all ones. It passed on the
+routed revision A of run reva_route_5, as did the equivalence and RTL
+checks of the final netlist against the synthesized one and the RTL.
+
+Bench timing
+------------
 
 The port rules during reset are read 1 ps after the sample point. Read at
 the sample point itself, a reset asserted in that time step could be seen
 before it reached in_ready, and test=reset_sweep +seed=16 failed on the
-unchanged RTL for that reason alone. It passes with the later read, as do
-the nine listed runs (sign-off bench check, build/signoff/bench_fix).
+unchanged RTL for that reason alone. It passes with the later read, and so
+do the nine listed runs in sign-off's bench check.

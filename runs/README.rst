@@ -4,7 +4,9 @@ Runs
 Each run that decided something has a record beside this table. Figures
 at global placement are at the slow corner, before design repair, and rest
 on the typical-only SRAM timing views with a 10% derate, so they are
-estimates. A dash means the stage was not reached.
+estimates. Figures at GDS are the flow's final report at the slow corner;
+sign-off's own figures are in the records and in signoff.csv. A dash means
+the stage was not reached or the figure was not read.
 
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 Run                 Rev       Stage        WNS (ps)  TNS (ps)   Hold      Overflow    DRC    Util / area
@@ -19,6 +21,9 @@ revb_place_2        B         global place +52.2     0.0        --        --    
 reva_route_4        A         detail route +1.0 (cts) 0.0        +19.5     0           2,267 after pass 2, stopped  --
 reva_clock_1        A         clock tree   +2.4       0.0        +16.8     --          --     --
 revb_place_3        B         global place +50.7     0.0        --        --          --     --
+reva_route_5        A         GDS          +23.3      0.0        -9.3      0           0      47.6%
+reva_route_6        A         GDS          +22.0      0.0        +29.8     0           0      --
+revb_route_1        B         GDS          +19.1      0.0        +25.1     0           0      --
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
 Records
@@ -42,4 +47,9 @@ Records
   the rect-only markers of the double-width trunk rule.
 - reva_clock_1.rst: the clock hooks that meet the insertion and skew
   targets, and what the tree builder's options did.
+- reva_route_5.rst: the first routed database and whole sign-off run, its
+  misses and their causes, and the ECO that did not converge.
+- reva_route_6.rst: the scan ports buffered and the gate groups split, and
+  what that changed.
+- revb_route_1.rst: revision B routed with the same flow.
 - checks.rst: each check of the project's own and the bad input it failed on.

@@ -7,55 +7,74 @@ largest peaks of every pixel to the point-cloud block. It is a flat block in
 ASAP7 at 1.0 GHz with 16 histogram banks and two 128x64 stores, built in two
 outlines from the same RTL: revision A and the 7% narrower revision B.
 
-![Revision A after global placement (run reva_place_3)](runs/pictures/reva_place_3.png)
+![Revision A routed, M2 to M7 (run reva_route_6)](runs/pictures/reva_route_6.png)
 
-**Status: not signed off.** Both revisions reach global placement, and
-revision A reaches global routing with no overflow and +0.7 ps of setup
-slack (run reva_route_3). Detailed routing stopped at 70% of its first pass
-on the kernel store's pins, so there is no routed database, GDS or whole
-sign-off run yet. Every miss is listed in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** Both revisions are routed to GDS with no router
+violation, and the whole sign-off run gives SIGNOFF FAIL for each: 26 checks
+pass, and two miss. The static IR drop is about twice its 3% limit, and one
+net behind the scan_mode port is over the slew limit. Both stand in
+`signoff/pending` with their causes. The RTL is frozen at commit 17da686.
+After it, an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | bench `test=workload`, reva_place_3 RTL | 17da686 |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +47.4 ps (global placement, estimate) | reva_place_3 | 17da686 |
-| Cells | about 48,000 planned, 144,000 at most | 42,822 (KERNEL_TAPS = 5) | reva_place_3 | 17da686 |
-| Utilization, revision A | 45% | 44.9% | reva_place_3 | 17da686 |
-| Utilization, revision B | at most 55% | 49% | revb_place_2 | 89f1403 |
-| Pin positions, revision B against A | exact (west, north, south), order (east) | pass | revb_place_2 | 89f1403 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% caught | pass (9 runs), 100% lines and 99.7% branches, 90% and 95% caught | `make ci` in a clean clone, 7 passed, 0 failed | 22ff699 |
-| Clock skew, insertion delay | 80 ps, 350 ps | 160.3 ps, 559.6 ps after the tree (placement parasitics) | reva_route_1 (RTL before b914f39) | 2c4e24d |
-| Setup and hold after global route | slack >= 0 | +0.7 ps setup, +20.0 ps hold | reva_route_3 | 2c4e24d |
-| Scan shift, eight chains | every chain flushes | pass at placement and after the tree | `make check-scan` | 17da686 |
-| Slew, IR drop, DRC, LVS | sign-off | not run: no routed database | |  |
-| SLVT share | 28% of cells | 11.48% (global placement) | reva_place_3, `make check-slvt` | 17da686 |
-| Idle power | 15% of full load | not measured yet | |  |
+Figures are from runs reva_route_6 and revb_route_1 (commit bd9800c)
+unless the row says otherwise. Sign-off times both modes at the slow,
+typical and fast corners with extracted parasitics and 5% OCV.
+
+| Target | Limit | Revision A | Revision B |
+|---|---|---|---|
+| Sign-off, whole run | SIGNOFF PASS | FAIL: 26 checks pass, electrical fails, ir open | FAIL: 26 checks pass, electrical fails, ir open |
+| Setup and hold, both modes, SS/TT/FF | slack >= 0 | +22.0 ps, +8.5 ps | +19.1 ps, +12.9 ps |
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 | same RTL |
+| Clock insertion, skew (check_clock.tcl, SS) | 350 ps, 80 ps | 261.0 ps, 51.7 ps | 270.2 ps, 54.0 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 42.1 ps | 35.6 ps |
+| Port register skew (sign-off) | 30 ps | 24.6 ps | 17.6 ps |
+| Utilization | 45% at the start (A), 55% at most (B) | 44.9% placed (reva_place_3), 47.6% routed | 51.3% routed |
+| Cells (placed, without fill and taps) | about 48,000, 144,000 at most | 48,977 | 49,023 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 pins over on one scan_mode net (0.49 ns) | same net (0.52 ns) |
+| Static IR drop, VDD and VSS | 3% | 6.07%, 3.86% | 6.46%, 3.96% |
+| Power over the load window (sign-off) | recorded | 107.1 mW, 93.9 mW of it in the macros | 107.1 mW |
+| Idle power (check_idle_power.py) | 15% of load | 5.5% (run reva_route_5) | not measured in this commit |
+| SLVT share (check_slvt.tcl) | 28% at most | 11.85% | 11.92% |
+| Scan shift, eight chains (tests/scan) | every chain flushes | pass | pass |
+| Pin positions against revision A (check_pins.tcl) | exact (west, north, south), order (east) | | pass, 170 of 170 |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% caught | 9 runs pass, 100% lines, 99.7% branches, 90% and 95% | same RTL |
+| Gate-level bench, equivalence, crossings | pass | pass | pass |
+
 
 ## Tools
 
 The flow needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
-module, and Python 3.
+module, and Python 3. Only `signoff run` judges the design. The project's
+own scripts cover what it does not measure: clock skew and insertion, SLVT
+share, the idle-power ratio, the scan shift simulation, the four-state
+reset simulation and revision B's pin positions.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and unit tests, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, and revision A through global placement with its floorplan, size and early sign-off checks |
-| `make place` | Revision A through global placement in `build/reva` |
-| `make revb-place check-pins` | Revision B through global placement, and the pin check against revision A |
+| `make ci` | The test command: model and unit tests, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, and revision A through global placement with its floorplan, size and early sign-off checks, and revision B's floorplan with its pin check |
+| `make final` | Revision A to GDS in `build/reva` |
+| `make revb-final` | Revision B to GDS in `build/revb` |
+| `make signoff` | Both revisions to GDS, every own check on the routed databases, and the whole sign-off run of each, with the idle-power run |
+| `make handoff`, `make revb-handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/handoff` |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files.
+committed files. Revision A takes about 75 minutes to GDS at 7 threads, and
+a whole sign-off run about 30 minutes.
 
 ## Documents
 
 - `doc/spec.rst`: the plan, with the floorplan, clocking and budgets.
 - `doc/interface.rst`: ports, registers, processing and resets, as verified.
 - `doc/design_review.rst`: the review of the plan and what covers each case.
-- `doc/integration.rst`: outline, pins, power and hand-off views.
+- `doc/verification.rst`: the bench, its runs and what it leaves out.
+- `doc/integration.rst`: outline, pins, power feed and hand-off views.
 - `runs/`: the run table and a record of each run that decided something.
