@@ -37,7 +37,7 @@ typical and fast corners with extracted parasitics and 5% OCV.
 | Slew, capacitance, fanout | Liberty and SDC limits | 6 pins over on one scan_mode net (0.49 ns) | same net (0.52 ns) |
 | Static IR drop, VDD and VSS | 3% | 6.07%, 3.86% | 6.46%, 3.96% |
 | Power over the load window (sign-off) | recorded | 107.1 mW, 93.9 mW of it in the macros | 107.1 mW |
-| Idle power (check_idle_power.py) | 15% of load | 5.5% (run reva_route_5) | not measured in this commit |
+| Idle power over cells and macros (check_idle_power.py) | 15% of load | 5.6% (3.60 of 64.09 mW) | 5.6% (3.58 of 64.13 mW) |
 | SLVT share (check_slvt.tcl) | 28% at most | 11.85% | 11.92% |
 | Scan shift, eight chains (tests/scan) | every chain flushes | pass | pass |
 | Pin positions against revision A (check_pins.tcl) | exact (west, north, south), order (east) | | pass, 170 of 170 |
