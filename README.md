@@ -45,6 +45,12 @@ typical and fast corners with extracted parasitics and 5% OCV.
 | Gate-level bench, equivalence, crossings | pass | pass | pass |
 
 
+Sign-off's power_mw also holds the locked SRAM powers (2.5 mW a bank, 1.5 mW
+a store), which it adds to every window for the IR check, on top of the
+SRAM Liberty's own clock energy. With them, idle against load reads 43.5%.
+The idle-power ratio is therefore taken over the cells and macros as their
+Liberty models give them.
+
 ## Tools
 
 The flow needs the machine's `signoff` command (the project's sign-off),
