@@ -24,6 +24,8 @@ revb_place_3        B         global place +50.7     0.0        --        --    
 reva_route_5        A         GDS          +23.3      0.0        -9.3      0           0      47.6%
 reva_route_6        A         GDS          +22.0      0.0        +29.8     0           0      --
 revb_route_1        B         GDS          +19.1      0.0        +25.1     0           0      --
+reva_route_7        A         GDS          +17.2      0.0        +29.6     0           0      --
+revb_route_2        B         GDS          +16.6      0.0        +24.1     0           0      --
 ==================  ========  ===========  ========  =========  ========  ==========  =====  ============
 
 Records
@@ -52,4 +54,6 @@ Records
 - reva_route_6.rst: the scan ports buffered and the gate groups split, and
   what that changed.
 - revb_route_1.rst: revision B routed with the same flow.
+- reva_route_7.rst: scan_mode and scan_en freed for the repair, both
+  revisions rerouted, and the checks run on them.
 - checks.rst: each check of the project's own and the bad input it failed on.

@@ -37,6 +37,12 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_use [get_lib_cells */HB4xp67*]
 puts "route: scan ports buffered"
+
+# Free the test inputs for repair
+# Both modes hold scan_mode and scan_en by case analysis, so repair skips
+# the nets behind them, which sign-off still holds to the slew limit.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement

@@ -11,9 +11,12 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 
 **Status: not signed off.** Both revisions are routed to GDS with no router
 violation, and the whole sign-off run gives SIGNOFF FAIL for each: 26 checks
-pass, and two miss. The static IR drop is about twice its 3% limit, and one
-net behind the scan_mode port is over the slew limit. Both stand in
-`signoff/pending` with their causes. The RTL is frozen at commit 17da686.
+pass, and two miss. The static IR drop is about twice its 3% limit, and
+stands in `signoff/pending` with its cause. One net behind the scan_mode
+port was over the slew limit. The flow now frees scan_mode and scan_en for
+the repair before global routing, and on the result (runs reva_route_7 and
+revb_route_2) sign-off's electrical, slack and clocks checks pass, but no
+whole sign-off run of that flow has been made yet. The RTL is frozen at commit 17da686.
 After it, an RTL change needs a reason from a report, a review or a failing
 test.
 
