@@ -53,10 +53,16 @@ load_ff = 10
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_128x64 = 1.5
+# SRAM power for the IR drop
+# The specification assumes 2.5 mW a bank and 1.5 mW a store. The SRAM
+# Liberty already gives every macro 1.345 pJ on each clock edge, 2.7 mW at
+# 1 GHz, and power.macro_mw would be added on top of it, so none is set.
 
 [[goal]]
 figure = "bench_tile_cycles"
 max = 38000
+
+# Outline frozen with the RTL: 257.472 x 162.540 um, 1.6:1 core at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41850
