@@ -28,8 +28,9 @@ First review of the plan
      - Two read paths, victim and aggressor, each with a mux for every
        group of four banks and a second-level mux. The victim read shares a
        cycle with an aggressor read.
-     - FIGURE tile_cycles of ``test=workload`` against 38,000; the
-       same-group case in ``test=directed``.
+     - The tile_cycles figure of ``test=workload``, which the testbench
+       and sign-off's goals check hold to 38,000; the same-group case in
+       ``test=directed``.
    * - 2
      - Control registers behind closed root gates kept their values through
        a core reset while idle, and the first beat after idle could be lost
@@ -40,8 +41,9 @@ First review of the plan
        registers are on the ungated clock.
      - ``test=registers`` (core reset while idle after programming);
        the first-cycle accesses in ``test=core_reset`` and
-       ``test=reset_sweep``. Gate-level runs from random starts are not
-       run yet.
+       ``test=reset_sweep``; sign-off's gate-level runs of every bench
+       run from random starts; the minimum-length reset from an unknown
+       state in ``tests/fourstate/run_minimum.sh``.
    * - 3
      - The APB side could not tell a core in reset from a slow core, so an
        access during a core reset held PREADY low and then took effect.
@@ -91,8 +93,9 @@ First review of the plan
        registers directly, SLVT clock cells, and a per-segment budget. The
        trunk rule doubles spacing only, because the kit's width tables have
        no double width.
-     - scripts/check_clock.tcl on the routed database at the slow corner:
-       263.8 ps insertion and 60.3 ps skew (run reva_route_5).
+     - ``scripts/check_clock.tcl`` on the routed database at the slow
+       corner, whose figures are given against the budget in the
+       specification (Clock tree).
    * - 9
      - The planned size of 48,000 cells was compared with a ceiling of
        96,000, which lets the netlist reach 144,000 cells.

@@ -106,7 +106,8 @@ with both amplitudes taken from the peak entries as defined under
 `Order of updates`_. Of the qualifying candidates, up to four with the
 largest a0(n) are chosen, lower offset first among equal amplitudes. They
 are applied in that order (slot 0 is the largest). A victim with no
-qualifying candidate is skipped: its bins and peak entry are left unchanged.
+qualifying candidate is skipped, and its bins and peak entry are left
+unchanged.
 
 Cancellation
 ~~~~~~~~~~~~
@@ -133,9 +134,9 @@ A tile goes through four phases: ingress, pass 1, pass 2 and peak output.
 In each pass, victims are processed in pixel order, 0 to 127. Updates are made
 in place, so the result is defined by this sequential order:
 
-- Bins: every read of H, for a victim or an aggressor, sees all writes of
+- Every read of H, for a victim or an aggressor, sees all writes of
   earlier victims in the same pass and of the earlier pass.
-- Peak entries: selection for victim v in a pass sees the entries of pixels
+- Selection for victim v in a pass sees the peak entries of pixels
   0 to v-2 as rewritten in this pass, and the entries of pixels v-1 to 127 as
   they stood at the end of the previous phase. In particular, the entry of
   victim v-1 is read as it stood before v-1 was processed in this pass, and
@@ -155,17 +156,17 @@ Ingress
 in_ready is high when a tile may start and throughout its ingress. A tile
 may start when RUN is 1 and the previous tile has finished, which is when its
 last peak beat has been accepted, or when it was discarded. RUN is sampled at
-the tile boundary only: clearing it during a tile lets that tile finish.
+the tile boundary only, so clearing it during a tile lets that tile finish.
 
 The block counts accepted beats from 0. A beat with in_last set at count
 4,095 ends a good tile, which is then processed. A misframed tile sets
-ERROR.FRAME and is discarded: no pass runs and no peak beat leaves for it.
+ERROR.FRAME and is discarded. No pass runs and no peak beat leaves for it.
 
-- in_last early (at count 0 to 4,094): the tile is discarded at that beat.
-  The next beat is beat 0 of a new tile.
-- in_last late (not set at count 4,095): the tile is discarded, and further
-  beats are accepted and dropped up to and including the next beat with
-  in_last set. The beat after that is beat 0 of a new tile.
+- If in_last comes early (at count 0 to 4,094), the tile is discarded at
+  that beat. The next beat is beat 0 of a new tile.
+- If in_last comes late (not set at count 4,095), the tile is discarded,
+  and further beats are accepted and dropped up to and including the next
+  beat with in_last set. The beat after that is beat 0 of a new tile.
 
 After a discarded tile, in_ready stays high if RUN is 1, and otherwise falls
 until RUN is set. in_ready is low from the cycle after the last beat of a
@@ -216,7 +217,7 @@ Address   Name         Access  Reset        Fields
 ========  ===========  ======  ===========  =============================================
 
 Unused bits read 0 and ignore writes. ERROR.FRAME is set by the hardware and
-is otherwise an ordinary bit: you clear it by writing 0. No register has a
+is otherwise an ordinary bit, which you clear by writing 0. No register has a
 read side effect or a write-one-to-clear bit, so an access that is repeated
 (for example across a reset) does no harm. TILES counts good tiles whose
 last peak beat has been accepted.
@@ -289,7 +290,7 @@ APB reset (presetn)
 ~~~~~~~~~~~~~~~~~~~
 
 - apb_pready falls at once and stays low through the reset.
-- The core side is not reset: a tile in process continues, and the
+- The core side is not reset. A tile in process continues, and the
   registers keep their values. An access in flight may or may not take
   effect.
 - After the reset, the APB side waits until the core side has finished any

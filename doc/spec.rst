@@ -161,34 +161,72 @@ Floorplan
 The outline is a rectangle 1.6 times as wide as high. It is sized so that
 the standard cells with scan and the macros fill 45% of the core in
 revision A. The macros take 16 x 16.72 x 42.0 + 2 x 16.72 x 21.6 =
-11,958 um2. The synthesized netlist with five kernel taps and scan has 6,108 um2 of
-cells (run reva_place_2), so the core is 253.152 by 158.220 um (4,688 sites
-by 586 rows) and the die 257.472 by 162.540 um, at 45.1%.
+11,958 um2. The synthesized netlist with five kernel taps and scan has
+6,108 um2 of cells (run reva_place_2), so the core needs 18,066 / 0.45 =
+40,147 um2, or 253.4 by 158.4 um at 1.6:1. The height is rounded down to
+586 rows (158.220 um), and 1.6 times that is 253.152 um, exactly 4,688
+sites. The core then fills 45.1%, and with margins of 2.160 um the die is
+257.472 by 162.540 um. The outline was then frozen with the RTL, and
+``scripts/size_core.tcl`` checks that a new netlist still fills it to
+within one point of 45%.
+
+=================================  ======================  ======================
+Utilization as built               Revision A              Revision B
+=================================  ======================  ======================
+global placement                   44.9% (reva_place_3)    49% (revb_place_2)
+routed, with tree, repair, taps    47.6% (reva_route_6)    51.3% (revb_route_1)
+limit                              45% at the start        55% at most
+=================================  ======================  ======================
+
+The routed figures are the flow's design area (19,077 um2 in A and
+19,090 um2 in B) over the core.
 
 The banks stand in two rows of eight, one along the north edge and one along
-the south edge, flush with the core edge. In each row the banks form facing
-pairs (MY beside R0), with their pins towards a channel of about 14 um. A
-pair is 2 x 16.72 + 14 = 47.4 um wide, so four pairs take 190 um. The
-per-bank control registers and the first-level read mux of each pair are
-placed in its channel. The middle band, 158 - 2 x 42 = 74 um high, holds the
-second-level mux, the lanes and the sequencer. The kernel store stands
-beside the lanes and the peak store beside the selector. Ingress sits at the
-west end of the band and the peak output at the east end.
+the south edge. In each row the banks form facing pairs (MY beside R0), with
+their pins towards a channel of 14 um. A pair is 2 x 16.72 + 14 = 47.44 um
+wide, so four pairs take 189.76 um. In revision A the rest of the core width
+is split into five equal gaps of (253.152 - 189.76) / 5 = 12.678 um, at both
+ends and between the pairs. Every bank edge is snapped to the 0.054 um site
+grid, so each channel is 14.006 um wide as placed and the gaps are 12.656 to
+12.710 um. The per-bank control registers and the first-level read mux of
+each pair are placed in its channel, which is held to 50% density during
+global placement.
 
-=========================  ===========  ===========  ============================
-Edge                       Revision A   Revision B   Pins
-=========================  ===========  ===========  ============================
-west                       same         same         in_*
-east                       moves        moves        pk_*
-north, west 85% of width   same         same         apb_*, clocks, resets, scan_*
-=========================  ===========  ===========  ============================
+The south row sits on the core edge. The north row is lowered by 12 nm onto
+the M4 track grid (its lower edge at y = 118.368 um), so that the bank pins
+sit on tracks. The middle band between the rows is therefore 118.368 -
+44.160 = 74.208 um high. It holds the second-level mux, the lanes and the
+sequencer. The kernel store stands beside the lanes at 45% of the core width
+and the peak store beside the selector at 75%, both with their lower edge on
+a 2.16 um grid at y = 71.280 um. Ingress sits at the west end of the band and
+the peak output at the east end. Every macro has a keep-out of 1.08 um.
 
-clk_core enters at the middle of the north edge, over a bank channel.
+=========================  ============================================  ============================
+Edge                       Revision B against revision A                 Pins
+=========================  ============================================  ============================
+west                       same positions                                in_*
+east                       on the new edge, same heights and order       pk_*
+north, west 85% of width   same positions                                apb_*, clocks, resets, scan_*
+=========================  ============================================  ============================
 
-Revision B has the same height and 93% of the width (die 239.436 um, 4,434
-sites), at no more than 55% utilization (about 49% with the same cells). East pins follow the new edge
-in their order. West, north and south pins keep the positions of revision
-A, which ``scripts/check_pins`` compares.
+clk_core enters on the north edge over the channel of the second north
+pair, where the root clock gate is placed.
+
+Revision B has the same height and 93% of the width. 0.93 x 257.472 =
+239.449 um is rounded to 4,434 sites, so the die is 239.436 um wide and the
+core 235.116 um (4,354 sites). clk_core keeps its revision A position, and
+the macro script centres the second north pair's channel on it
+(``XTC_CLOCK_X`` = 98.675 um, the channel centre before the pin is snapped
+to its track). Pairs 0 and 1 therefore keep their revision A positions.
+The second pair's west bank starts at 98.675 - 7 - 16.72 = 74.955 um, and
+pairs 2 and 3 share the rest of the core with gaps of (237.276 - 74.955 -
+3 x 47.44) / 3 = 6.667 um, 6.662 um as placed. These gaps face the backs of
+the banks, which have no pins, and leave 4.50 um of rows between the
+keep-outs. The stores stay at 45% and 75% of the narrower core. West and
+north pins keep the positions of revision A, which
+``scripts/check_pins.tcl`` compares. The macro positions and channel widths
+above are those of the routed databases of runs reva_route_7 and
+revb_route_2.
 
 Power grid
 ----------
@@ -229,23 +267,45 @@ margin                              30 ps
 total insertion delay               350 ps
 ==================================  ========
 
-The skew target is 80 ps.
+The skew target is 80 ps. ``scripts/check_clock.tcl`` measures the built
+tree on the routed database at the slow corner, with its extracted
+parasitics, over every register and macro clock pin of clk_core. Only the
+first segment and the totals are measured.
+
+==================================  ========  ============  ============
+Figure                              Budget    reva_route_6  revb_route_1
+==================================  ========  ============  ============
+clock pin to root gate              40 ps     10.8 ps       10.9 ps
+insertion delay, latest sink        350 ps    261.0 ps      270.2 ps
+insertion delay, earliest sink      ..        209.3 ps      216.2 ps
+skew                                80 ps     51.7 ps       54.0 ps
+==================================  ========  ============  ============
+
+The insertion delay therefore keeps 89.0 ps of its budget in revision A and
+79.8 ps in revision B. The arrival at the port registers, which the port
+budgets count from, is given in the integration notes (Clocks).
 
 Budgets
 -------
 
-=================  ==========================================  ======================
-Item               Budget                                      Limit
-=================  ==========================================  ======================
-tile latency       2 x 128 x 32 x 4 = 32,768 cycles of word    38,000 cycles
+=================  =============================================  ======================
+Item               Budget                                         Limit
+=================  =============================================  ======================
+tile latency       2 x 128 x 32 x 4 = 32,768 cycles of word       38,000 cycles
                    slots, about 400 cycles of pass turn-around
                    and peak output, up to 768 cycles of
                    write-back stalls (33,936 in all)
-clk_core setup     1000 ps less 30 ps uncertainty and 5% OCV   slack >= 0 at SS
-ingress ports      400 ps outside, a register behind each      slack >= 0
-peak stream        450 ps outside, a register behind each      slack >= 0
-APB                5 ns outside on the 10 ns clock             slack >= 0
-cells              about 48,000                                96,000 planned maximum
-SLVT share         LVT and RVT elsewhere                       28% of cells
-idle power         gated roots, SRAM enables low when idle     15% of full load
-=================  ==========================================  ======================
+clk_core setup     1000 ps less 30 ps uncertainty and 5% OCV      slack >= 0 at SS
+ingress ports      400 ps outside, a register behind each         slack >= 0
+peak stream        450 ps outside, a register behind each         slack >= 0
+APB                5 ns outside on the 10 ns clock                slack >= 0
+cells              about 48,000                                   96,000 planned maximum
+SLVT share         LVT and RVT elsewhere                          28% of cells
+idle power         gated roots, SRAM enables low when idle        15% of full load
+=================  =============================================  ======================
+
+test=workload, with four aggressors for every victim and pk_ready held
+high, measures a tile_cycles of 32,960 (bench figure of runs reva_route_6
+and revb_route_1). The word slots take 32,768 of them, so turn-around, peak
+output and stalls took 192 cycles, and the tile keeps 976 cycles of its
+budget and 5,040 cycles under the limit.

@@ -11,90 +11,222 @@ specification and the model, not from the RTL.
 Bench runs
 ----------
 
-======================  ==============================================================
-Run                     What it covers
-======================  ==============================================================
-test=workload           2,500 idle cycles, then two back-to-back tiles with four
-                        aggressors for every victim; prints tile_cycles and the idle
-                        and load windows
-test=directed           one group of four banks for a victim and all its aggressors,
-                        history cleared at word 0, ties, correction above 2^16, the
-                        v-1 and v-2 rules, writes refused during a tile, RUN cleared
-                        mid-tile, and the arithmetic stress tile
-test=framing            in_last early, at beat 0 and late, ERROR.FRAME, discard
-test=registers          reset values, PSLVERR cases, all 128 kernel words, core reset
-                        while idle
-test=stalls             ingress gaps and pk_ready stalls
-test=core_reset         core reset in mid-ingress, mid-pass and mid-peak-stream, APB
-                        accesses during and in flight at the reset
-test=apb_reset          APB reset in mid-access and mid-traffic
-test=reset_sweep        minimum-length resets, alone and together, over every cycle of
-                        an APB transfer between the clocks (two seeds)
-======================  ==============================================================
+=========================  ==============================================================
+Run                        What it covers
+=========================  ==============================================================
+test=workload              2,500 idle cycles, then two back-to-back tiles with four
+                           aggressors for every victim. It prints tile_cycles and the
+                           idle and load windows.
+test=directed              one group of four banks for a victim and all its aggressors,
+                           history cleared at word 0, ties, correction above 2^16, the
+                           v-1 and v-2 rules, writes refused during a tile, RUN cleared
+                           mid-tile, and the arithmetic stress tile
+test=framing               in_last early, at beat 0 and late, ERROR.FRAME, discard
+test=registers             reset values, PSLVERR cases, all 128 kernel words, core reset
+                           while idle
+test=stalls +seed=3        ingress gaps and pk_ready stalls
+test=core_reset +seed=5    core reset in mid-ingress, mid-pass and mid-peak-stream, APB
+                           accesses during and in flight at the reset
+test=apb_reset +seed=6     APB reset in mid-access and mid-traffic
+test=reset_sweep +seed=7   minimum-length resets, alone and together, over every cycle of
+                           an APB transfer between the clocks
+test=reset_sweep +seed=8   the same sweep at another phase of pclk
+=========================  ==============================================================
 
 An assertion in every run checks that no port completes a transfer while
-its domain is in reset. Unit tests of the APB slave and registers
-(``tests/unit``), a four-state reset check of the top in Icarus
-(``tests/fourstate``) and the model's own checks (``model/test_model.py``)
-run in CI too.
+its domain is in reset. The seed sets the phase of pclk against clk_core,
+and pclk runs 3 ps slow against 10 ns, so its phase drifts through every
+clk_core phase during a run.
+
+Other tests stand beside the bench. ``tests/unit/run_apb_regs.sh`` tests
+the APB slave and registers alone. ``tests/fourstate/run.sh`` holds both
+resets for 60 ns from an all-X start in Icarus and checks that the control
+outputs are known after them. ``tests/fourstate/run_minimum.sh`` holds both
+resets for exactly the minimum length from an all-X start, starts an APB
+access in the first pclk cycle after the release, and reads every register
+and the kernel holding register against their reset values. ``tests/scan/run.sh`` flushes the eight scan
+chains of a placed or routed netlist, and ``model/test_model.py`` checks the
+model itself.
+
+==============================  ======================  ===============================
+Test                            CI step                 Sign-off (``make signoff``)
+==============================  ======================  ===============================
+nine bench runs, RTL            signoff_function        bench, coverage, mutants
+nine bench runs, netlists       none                    gatesim
+tests/unit/run_apb_regs.sh      unit_apb_regs           none
+tests/fourstate/run.sh          fourstate               after both revisions
+tests/fourstate/run_minimum.sh  none yet                none yet
+tests/scan/run.sh               none                    on each routed database
+model/test_model.py             model                   none
+==============================  ======================  ===============================
+
+CI's signoff_function step runs ``signoff run signoff/xtc_reva.toml --only
+lock,design,bench,coverage,mutants``. Sign-off's gatesim check runs every
+bench run on the synthesized and on the final netlist, from three random
+starts and from all ones.
+
+Reset tests
+-----------
+
+The table maps each reset case of the specification to the test that
+covers it. A row marked missing has no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Test
+     - Where it runs
+   * - core reset alone in traffic
+     - test=core_reset (mid-ingress, mid-pass, mid-peak-stream);
+       test=reset_sweep, with ingress running at every fourth offset
+     - signoff_function, gatesim
+   * - APB reset alone in traffic
+     - test=apb_reset (during an access, during a tile and during the
+       peak stream)
+     - signoff_function, gatesim
+   * - access in the first pclk cycle after a core reset
+     - test=core_reset (first access after the reset); test=reset_sweep,
+       where the next access after each core reset starts in the first
+       pclk cycle for about half the offsets
+     - signoff_function, gatesim
+   * - access in the first pclk cycle after an APB reset
+     - test=reset_sweep, where the next access after each APB reset,
+       alone or with the core reset, starts in the first pclk cycle for
+       about half the offsets
+     - signoff_function, gatesim
+   * - access in the first pclk cycle after both resets from an
+       unknown state
+     - tests/fourstate/run_minimum.sh
+     - not in CI yet
+   * - ingress beat offered in the first clk_core cycle after a core
+       reset
+     - missing. Every run drops in_valid when a core reset is asserted,
+       and in_ready is read only after several APB accesses.
+     - none
+   * - rst_core_n alone at its minimum length
+     - test=reset_sweep (4 clk_core cycles at every clk_core cycle of a
+       transfer); test=core_reset (mid-pass)
+     - signoff_function, gatesim
+   * - presetn alone at its minimum length
+     - test=reset_sweep (4 pclk cycles at every half pclk cycle of a
+       transfer)
+     - signoff_function, gatesim
+   * - both resets together at the minimum length
+     - test=reset_sweep (from the state left by traffic);
+       tests/fourstate/run_minimum.sh (from an all-X start)
+     - signoff_function and gatesim for the sweep, none yet for the
+       four-state check
+   * - random start state
+     - every bench run from three random starts and all ones, with the
+       start-up reset of 10 pclk cycles; tests/fourstate/run.sh from
+       all X
+     - gatesim for the bench runs, fourstate for the four-state check
+   * - minimum-length reset from a random start on a netlist
+     - missing. The gate-level runs start with the 10-cycle start-up
+       reset, and the minimum-length check from all X runs on the RTL
+       only.
+     - none
+   * - each reset at every cycle of a transfer between the clocks
+     - test=reset_sweep, with rst_core_n alone at each clk_core cycle
+       of an APB register access, and presetn alone and both together at
+       each half pclk cycle, at two seeds
+     - signoff_function, gatesim
+   * - core reset while idle, behind closed clock gates
+     - test=registers
+     - signoff_function, gatesim
+   * - core and APB resets that overlap without being given together
+     - missing
+     - none
 
 Results
 -------
 
-In ``make ci`` on a clean clone (commit 22ff699), all nine runs passed,
-coverage reached 100% of lines and 99.7% of branches, and the benches caught
-27 of 30 mutants over all modules and 19 of 20 in control logic.
+=================================  ============================  ============================
+Check                              reva_route_6                  revb_route_1
+=================================  ============================  ============================
+bench, nine runs                   pass                          pass
+line coverage                      100% (570 of 570)             100% (570 of 570)
+branch coverage                    99.7% (338 of 339)            99.7% (338 of 339)
+mutants caught, all modules        27 of 30                      27 of 30
+mutants caught, control logic      19 of 20                      19 of 20
+gate level, 18 runs                pass                          pass
+equivalence, RTL match             pass, pass                    pass, pass
+scan flush, eight chains           pass                          pass
+=================================  ============================  ============================
 
-The surviving mutants are listed below. Each was traced through the RTL
-(mutation run build/mut/run2 of the sign-off command, same draw as above),
-and none changes a port or a register value that the specification fixes,
-so no test of specified behaviour can catch it. They stand as survivors.
+Both revisions run the same RTL and bench, so the bench, coverage and
+mutant figures are the same, and both runs draw the same mutants. The
+netlist checks (gate level, equivalence and scan) are each revision's own.
 
-==========================================  ==============================================
-Mutant                                      Why no test catches it
-==========================================  ==============================================
-Bank 15 enable and write enable without     On the first edge of a core reset the bank
-reset (mutant 0)                            still takes one access from the cycle before.
-                                            RUN is then clear, and a good tile rewrites
-                                            all 16 x 256 bank words before pass 1 reads
-                                            any of them.
-Ingress term of the processing clock        The processing clock keeps running while
-enable stuck at 1 (mutant 4)                idle. Only idle power changes, which a bench
-                                            can't see at the ports.
-u_apb.u_core_flag_sync.stage2 without       The slave sees a core reset on the third pclk
-reset (mutant 11)                           edge instead of the second, within the
-                                            four-cycle bound of the specification. 30 of
-                                            30 extra-seed runs passed on it.
-Selector step_done stuck at 1 in the        Differs only when the walk's last step wants
-walk's last step (mutant 109)               a read that the peak store refuses. A probe
-                                            counter in a scratch copy of the RTL saw no
-                                            refused read in all nine runs, and the closest
-                                            store write to a last-step read was 25 cycles
-                                            away. A proof with abc pdr stopped undecided
-                                            at depth 486, far short of one tile.
-==========================================  ==============================================
+Survivors and known weaknesses
+------------------------------
 
-Not checked
+The four surviving mutants of runs reva_route_6 and revb_route_1 are listed
+below. In the control draw, mutants 101 and 111 were set aside by
+sign-off's rules for RAM pins and scan mode, and redrawn. Each survivor was traced
+through the RTL in the survivor analysis of the mutants check at commit
+22ff699, which drew the same four. None changes a port or a register value
+that the specification fixes, so no test of specified behaviour can catch
+it, and they stand as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test catches it
+   * - Bank 15 enable and write enable without reset (mutant 0)
+     - On the first edge of a core reset the bank still takes one access
+       from the cycle before. RUN is then clear, and a good tile rewrites
+       all 16 x 256 bank words before pass 1 reads any of them.
+   * - Ingress term of the processing clock enable stuck at 1
+       (mutant 4)
+     - The processing clock keeps running while idle. Only idle power
+       changes, which a bench cannot see at the ports.
+   * - u_apb.u_core_flag_sync.stage2 without reset (mutant 11)
+     - The slave sees a core reset on the third pclk edge instead of the
+       second, within the four-cycle bound of the specification. The
+       analysis also ran it with seeds 11 to 16 of five tests, and all 30
+       runs passed.
+   * - Selector step_done stuck at 1 in the walk's last step
+       (mutant 109)
+     - Differs only when the walk's last step wants a read that the peak
+       store refuses. In the analysis, a probe counter in a scratch copy
+       of the RTL saw no refused read in all nine runs, and the closest
+       store write to a last-step read was 25 cycles away. A proof with
+       abc pdr stopped undecided at depth 486, far short of one tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Effect
+   * - scan bypass of the reset synchronizers
+     - The one branch that coverage misses (scan_mode high in
+       xtc_reset_sync). The scan flush releases the resets through it but
+       checks only the chains.
+   * - port rules read 1 ps after the sample point
+     - A reset asserted in the time step of a sample is judged once it
+       has reached the ports. Read at the sample point itself,
+       test=reset_sweep +seed=16 failed on the unchanged RTL for that
+       reason alone. It passes with the later read, as do the nine runs
+       in sign-off's bench check.
+   * - configuration write in the same cycle as beat 0 of a tile
+     - not tested
+   * - exact cycle of BUSY
+     - only sampled over APB
+   * - RUN cleared while a late tile's beats are dropped
+     - not tested
+
+Not run yet
 -----------
 
-- A configuration write taken in the same cycle as beat 0 of a tile.
-- The exact cycle of BUSY, which is only sampled over APB.
-- RUN cleared while a late tile's beats are dropped.
-- Core and APB resets that overlap without being given together.
-
-Gate level
-----------
-
-Sign-off's gatesim check runs every bench run on the synthesized and on the
-final netlist, from three random starts and from all ones. It passed on the
-routed revision A of run reva_route_5, as did the equivalence and RTL
-checks of the final netlist against the synthesized one and the RTL.
-
-Bench timing
-------------
-
-The port rules during reset are read 1 ps after the sample point. Read at
-the sample point itself, a reset asserted in that time step could be seen
-before it reached in_ready, and test=reset_sweep +seed=16 failed on the
-unchanged RTL for that reason alone. It passes with the later read, and so
-do the nine listed runs in sign-off's bench check.
+Runs reva_route_7 and revb_route_2 changed only the repair before global
+routing, and sign-off's electrical, slack and clocks checks were run on
+them. Their gate-level, equivalence and scan checks were not run, so the
+netlist rows of the results table still give runs reva_route_6 and
+revb_route_1. ``tests/fourstate/run_minimum.sh`` is not yet a step of CI or
+of ``make signoff``.
