@@ -4,43 +4,106 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=${TMPDIR:-/tmp}
-jobs=${NUM_CORES:-8}
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
+started=$SECONDS
 
-# Run one named step and count it
+# Split the cores between the lanes
+# A fifth goes to the model and unit tests and then to revision B's
+# floorplan, which starts when they are done. The function run and
+# revision A's flow share the rest.
+cores=${NUM_CORES:-$(nproc)}
+side_jobs=$((cores / 5 > 0 ? cores / 5 : 1))
+function_jobs=$(((cores - side_jobs + 1) / 2 > 0 ? (cores - side_jobs + 1) / 2 : 1))
+flow_jobs=$((cores - side_jobs - function_jobs > 0 ? cores - side_jobs - function_jobs : 1))
+echo "ci: $cores cores, $function_jobs for the function run, $flow_jobs for revision A," \
+    "$side_jobs for the tests and revision B"
+
+steps=(model vectors unit_apb_regs fourstate fourstate_minimum signoff_function flow_reva_floorplan flow_reva flow_revb)
+
+# Run one named step and record its verdict
 step() {
     local name=$1
     shift
     echo "ci: ---- $name: $*"
     local start=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $((SECONDS - start))" > "build/ci/$name.result"
         echo "ci: PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 15 "build/ci/$name.log"
+        echo "FAIL $((SECONDS - start))" > "build/ci/$name.result"
+        echo "ci: FAIL $name ($((SECONDS - start)) s), see build/ci/$name.log"
     fi
 }
 
-# Check that the committed vectors are the model's
-vectors_current() {
-    python3 model/make_cases.py && git diff --exit-code --stat -- tests/cases
+# Mark a step that cannot run as failed
+not_run() {
+    local name=$1
+    echo "not run: $2" > "build/ci/$name.log"
+    echo "FAIL 0" > "build/ci/$name.result"
+    echo "ci: FAIL $name, not run: $2"
 }
 
+# Check that the committed vectors are the model's
+# The model writes a copy of its own, so the benches can read tests/cases
+# while it runs.
+vectors_current() {
+    local scratch=build/ci/vectors
+    rm -rf "$scratch"
+    mkdir -p "$scratch/rtl" "$scratch/tests"
+    cp -r model "$scratch/"
+    cp rtl/xtc.v "$scratch/rtl/"
+    python3 "$scratch/model/make_cases.py" || return 1
+    echo "vectors: comparing $scratch/tests/cases with tests/cases"
+    diff -r -q "$scratch/tests/cases" tests/cases && git diff --exit-code --stat -- tests/cases
+}
 
-step model python3 model/test_model.py
-step vectors vectors_current
-step unit_apb_regs tests/unit/run_apb_regs.sh
-step fourstate tests/fourstate/run.sh
-step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench,coverage,mutants --out build/signoff/xtc_reva.ci
-step flow_reva make ci-flow NUM_CORES="$jobs"
-step flow_revb make revb-ci NUM_CORES="$jobs"
+# Build revision A and then revision B's floorplan beside its placement
+# Both revisions read revision A's synthesis and floorplan, so those are
+# made once, before the two lanes split.
+flow_lane() {
+    step flow_reva_floorplan make floorplan NUM_CORES="$flow_jobs"
+    if grep -q '^PASS' build/ci/flow_reva_floorplan.result; then
+        step flow_revb make revb-ci NUM_CORES="$side_jobs" &
+        step flow_reva make -j 2 ci-flow NUM_CORES="$flow_jobs"
+        wait
+    else
+        not_run flow_reva "flow_reva_floorplan failed"
+        not_run flow_revb "flow_reva_floorplan failed"
+    fi
+}
+
+# Start the flow, which is the longest lane
+flow_lane &
+
+# Run the function checks beside the model and unit tests
+step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/xtc_reva.ci -j "$function_jobs" &
+{
+    step model python3 model/test_model.py
+    step unit_apb_regs tests/unit/run_apb_regs.sh
+    step fourstate tests/fourstate/run.sh
+    step fourstate_minimum tests/fourstate/run_minimum.sh
+    step vectors vectors_current
+} &
+wait
+
+# Count the verdicts
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    read -r verdict _ 2>/dev/null < "build/ci/$name.result" || verdict=FAIL
+    if [ "$verdict" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: last lines of build/ci/$name.log:"
+        tail -n 15 "build/ci/$name.log" 2>/dev/null || echo "ci: no log"
+    fi
+done
 
 echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
