@@ -67,7 +67,7 @@ check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh $(SCAN_STAGE)
 
 early: place
-	signoff run signoff/xtc_reva.toml --early $(REVA_RESULTS)/3_3_place_gp.odb \
+	signoff run signoff/xtc_reva.toml --early $(REVA_RESULTS)/3_3_place_gp.odb -D results=$(REVA_RESULTS) \
 		--out build/signoff/xtc_reva.place -j $(NUM_CORES)
 
 picture: place
@@ -108,7 +108,7 @@ check-pins: revb-place
 	openroad -exit -no_init -threads 1 scripts/check_pins.tcl
 
 revb-early: revb-place
-	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/3_3_place_gp.odb \
+	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/3_3_place_gp.odb -D results=$(REVB_RESULTS) \
 		--out build/signoff/xtc_revb.place -j $(NUM_CORES)
 
 revb-picture: revb-place
@@ -130,72 +130,169 @@ revb-check-clock: revb-final
 	CLOCK_DB=$(REVB_RESULTS)/6_final.odb CLOCK_SPEF=$(REVB_RESULTS)/6_final.spef \
 		FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl
 
-# Pins are placed at the floorplan, so CI checks revision B there.
-revb-ci: revb-floorplan
-	PINS_ODB=$(REVB_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl
-	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/2_floorplan.odb \
+# Pins are placed at the floorplan, so CI checks revision B there against
+# revision A's floorplan. Revision B synthesizes the same RTL with the same
+# settings, so CI gives it revision A's netlist instead of a second run.
+revb-ci: floorplan
+	$(REVB_FLOW) SYNTH_NETLIST_FILES=$(REVA_RESULTS)/1_2_yosys.v $(REVB_RESULTS)/2_floorplan.odb
+	PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$(REVB_RESULTS)/2_floorplan.odb \
+		openroad -exit -no_init -threads 1 scripts/check_pins.tcl
+	signoff run signoff/xtc_revb.toml --early $(REVB_RESULTS)/2_floorplan.odb -D results=$(REVB_RESULTS) \
 		--out build/signoff/xtc_revb.floorplan -j $(NUM_CORES)
 
 clean-revb:
 	rm -rf $(REVB_WORK)
 
+# Post-route ECO
+# The stage repairs a revision's routed database, reroutes only the nets
+# that it changed, and leaves the result to the flow's own final report and
+# GDS merge in the eco variant. ECO_WORK names another work folder, whose
+# base results are then taken as they stand, without the flow's final
+# target. ECO_REROUTE_MARGIN is how many more nets than were changed the
+# router may reroute. ECO_ACCESS_PINS names a file of pins that the router
+# found without access point (DRT-1231) in an earlier run, whose nets are
+# then rerouted from the start.
+ECO_WORK ?=
+ECO_REROUTE_MARGIN ?= 10
+
+ECO_STAGE = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE="$(DONT_USE)" \
+	ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) $(if $(ECO_ACCESS_PINS),ECO_ACCESS_PINS=$(abspath $(ECO_ACCESS_PINS))) \
+	scripts/eco.sh
+
+.PHONY: eco revb-eco
+eco: $(if $(ECO_WORK),,final)
+	$(ECO_STAGE) $(CURDIR)/flow/reva/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVA_WORK))
+
+revb-eco: $(if $(ECO_WORK),,revb-final)
+	$(ECO_STAGE) $(CURDIR)/flow/revb/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVB_WORK))
+
 # Both levels to GDS, sign-off and the own checks
-# Each step runs even when an earlier one fails, and the target fails at
-# the end if any did. The idle configuration runs only the power check,
-# over the workload's idle window, for the idle-power ratio.
+# Revision A's synthesis and floorplan come first, since revision B's pin
+# check reads that floorplan. The two revisions then run side by side on
+# SIGNOFF_CORES threads each, with their logs in build/logs. Each step
+# runs even when an earlier one fails, and the target fails at the end if
+# any did. The own checks and sign-off read the database of the ECO stage.
+# The idle configuration runs only the power check, over the workload's
+# idle window, for the idle-power ratio. SIGNOFF_FLAGS is given to the
+# whole sign-off run of each revision (--release for a release).
+SIGNOFF_CORES ?= 7
+SIGNOFF_FLAGS ?=
+REVA_ECO = $(REVA_WORK)/results/asap7/xtc/eco
+REVB_ECO = $(REVB_WORK)/results/asap7/xtc/eco
+
 .PHONY: signoff signoff-reva signoff-revb
 signoff:
+	mkdir -p build/logs
+	$(MAKE) floorplan NUM_CORES=$(SIGNOFF_CORES)
+	@echo "signoff: revisions A and B side by side, logs in build/logs/signoff-reva.log and signoff-revb.log"
 	status=0; \
-	$(MAKE) signoff-reva || status=1; \
-	$(MAKE) signoff-revb || status=1; \
+	$(MAKE) signoff-reva NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-reva.log 2>&1 & reva=$$!; \
+	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
+	wait $$reva || status=1; \
+	wait $$revb || status=1; \
+	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
+		build/logs/signoff-reva.log build/logs/signoff-revb.log; \
 	tests/fourstate/run.sh || status=1; \
+	tests/fourstate/run_minimum.sh || status=1; \
 	exit $$status
 
 signoff-reva:
 	status=0; \
-	$(MAKE) final || exit 1; \
-	$(MAKE) check-clock || status=1; \
-	CHECK_DB=$(REVA_RESULTS)/6_final.odb $(MAKE) check-slvt || status=1; \
-	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh final || status=1; \
-	signoff run signoff/xtc_reva.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) eco || exit 1; \
+	CLOCK_DB=$(REVA_ECO)/6_final.odb CLOCK_SPEF=$(REVA_ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
+	CHECK_DB=$(REVA_ECO)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$(REVA_ECO)/6_final.odb BUILD_DIR=build/scan/reva_final FLOW_HOME=$(FLOW_HOME) \
+		tests/scan/run.sh final || status=1; \
+	signoff run signoff/xtc_reva.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_reva || status=1; \
 	signoff run signoff/xtc_reva.idle.toml --only power -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva \
 		build/signoff/xtc_reva_idle || status=1; \
+	echo "signoff-reva: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 signoff-revb:
 	status=0; \
-	$(MAKE) revb-final || exit 1; \
-	$(MAKE) revb-check-clock || status=1; \
-	PINS_ODB=$(REVB_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
-	CHECK_DB=$(REVB_RESULTS)/6_final.odb $(MAKE) check-slvt || status=1; \
-	SCAN_DB=$(REVB_RESULTS)/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) revb-eco || exit 1; \
+	CLOCK_DB=$(REVB_ECO)/6_final.odb CLOCK_SPEF=$(REVB_ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
+	PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$(REVB_ECO)/6_final.odb \
+		openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
+	CHECK_DB=$(REVB_ECO)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$(REVB_ECO)/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
-	signoff run signoff/xtc_revb.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_revb.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_revb || status=1; \
 	signoff run signoff/xtc_revb.idle.toml --only power -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb \
 		build/signoff/xtc_revb_idle || status=1; \
+	echo "signoff-revb: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
-.PHONY: handoff revb-handoff
-define write_views
-	mkdir -p $(2)
-	for corner in slow fast; do \
-		VIEW_DB=$(1)/6_final.odb VIEW_SPEF=$(1)/6_final.spef VIEW_CORNER=$$corner VIEW_OUT=$(2) \
-			FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 1 scripts/write_views.tcl || exit 1; \
-	done
-	cp $(1)/6_final.gds $(2)/xtc.gds
-	cp $(1)/6_final.spef $(2)/xtc.spef
-	cp constraints/func.sdc constraints/shift.sdc $(2)/
+# REVA_FINAL and REVB_FINAL name the folder of each revision's final
+# database. The flow runs first only when they are the flow's own results.
+# The supply pins follow the feed points of the sign-off configuration, so
+# REVA_FEED and REVB_FEED must describe the same grid as the database.
+# Timing sessions run two at a time on one thread each, and each session
+# loads one corner only.
+REVA_FINAL ?= $(REVA_ECO)
+REVB_FINAL ?= $(REVB_ECO)
+REVA_FEED ?= signoff/xtc_reva.toml
+REVB_FEED ?= signoff/xtc_revb.toml
+HANDOFF_DIR ?= build/handoff
+VIEW_SCENES = func:slow func:typical func:fast shift:slow shift:typical shift:fast
+
+# Run a script once for each mode and corner
+# $(1) environment, $(2) script, $(3) log folder and prefix
+define each_scene
+	printf '%s\n' $(VIEW_SCENES) | xargs -P 2 -I{} sh -c ' \
+		mode=$${0%%:*}; corner=$${0##*:}; log=$(3).$$mode.$$corner.log; \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(1) FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_init -threads 1 $(2) > $$log 2>&1 \
+			|| { grep -v STA-1212 $$log | tail -n 20; echo "FAIL $$mode $$corner, see $$log"; exit 255; }; \
+		grep -E "^(views|check):" $$log' {}
 endef
 
-handoff: final
-	$(call write_views,$(REVA_RESULTS),build/handoff/reva)
+# Write and check the views of one revision
+# $(1) database folder, $(2) views folder, $(3) feed configuration
+define handoff_views
+	rm -rf $(2) $(2).check $(2).logs
+	mkdir -p $(2) $(2).logs
+	VIEW_STEP=layout VIEW_DB=$(1)/6_final.odb VIEW_FEED=$(3) VIEW_OUT=$(2) \
+		FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 2 scripts/write_views.tcl \
+		> $(2).logs/layout.log 2>&1 || { tail -n 20 $(2).logs/layout.log; exit 1; }
+	grep "^views:" $(2).logs/layout.log
+	$(call each_scene,VIEW_STEP=model VIEW_DB=$(1)/6_final.odb VIEW_OUT=$(2),scripts/write_views.tcl,$(2).logs/views)
+	cp $(1)/6_final.gds $(2)/xtc.gds
+	$(call check_views,$(1),$(2),$(3))
+endef
 
-revb-handoff: revb-final
-	$(call write_views,$(REVB_RESULTS),build/handoff/revb)
+define check_views
+	rm -rf $(2).check
+	mkdir -p $(2).check $(2).logs
+	CHECK_STEP=layout CHECK_DB=$(1)/6_final.odb CHECK_VIEWS=$(2) CHECK_OUT=$(2).check \
+		FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 1 scripts/check_views.tcl \
+		> $(2).logs/check.layout.log 2>&1 || { tail -n 20 $(2).logs/check.layout.log; exit 1; }
+	grep "^check:" $(2).logs/check.layout.log
+	$(call each_scene,CHECK_STEP=timing CHECK_DB=$(1)/6_final.odb CHECK_VIEWS=$(2) CHECK_OUT=$(2).check,scripts/check_views.tcl,$(2).logs/check)
+	$(PYTHON_EXE) scripts/check_views.py $(2) $(2).check $(3)
+endef
+
+.PHONY: handoff revb-handoff check-handoff revb-check-handoff
+handoff: $(if $(filter $(REVA_ECO),$(REVA_FINAL)),eco)
+	$(call handoff_views,$(REVA_FINAL),$(HANDOFF_DIR)/reva,$(REVA_FEED))
+
+revb-handoff: $(if $(filter $(REVB_ECO),$(REVB_FINAL)),revb-eco)
+	$(call handoff_views,$(REVB_FINAL),$(HANDOFF_DIR)/revb,$(REVB_FEED))
+
+# Check views that are already written
+check-handoff:
+	$(call check_views,$(REVA_FINAL),$(HANDOFF_DIR)/reva,$(REVA_FEED))
+
+revb-check-handoff:
+	$(call check_views,$(REVB_FINAL),$(HANDOFF_DIR)/revb,$(REVB_FEED))
 
 .PHONY: feed-points
 feed-points: floorplan revb-floorplan
@@ -203,6 +300,8 @@ feed-points: floorplan revb-floorplan
 	FEED_DB=$(REVB_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/feed_points.tcl
 
 # Checks run on every landing
+# Without a NUM_CORES from the caller, CI splits every core of the machine
+# between its lanes rather than taking the default of 8.
 .PHONY: ci
 ci:
-	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+	$(if $(filter file,$(origin NUM_CORES)),,NUM_CORES=$(NUM_CORES)) scripts/ci.sh

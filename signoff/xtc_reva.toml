@@ -2,7 +2,7 @@
 include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.common.toml"]
 
 [vars]
-results = "build/reva/results/asap7/xtc/base"
+results = "build/reva/results/asap7/xtc/eco"
 
 # Power at sustained load
 [power]

@@ -75,7 +75,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # Global and detailed routing
+# Design repair aims at 90% of each slew limit, because routed nets load
+# their drivers more than the estimate that the repair sees. Without the
+# margin one bank's write enable reached 326 ps against 320 ps after
+# routing (run reva_route_8).
 export PRE_GLOBAL_ROUTE_TCL = $(XTC_SCRIPTS)/route_pre.tcl
+export SLEW_MARGIN = 10
 
 # Fill and final report
 export PRE_FINAL_REPORT_TCL = $(XTC_SCRIPTS)/final_pre.tcl

@@ -1,0 +1,358 @@
+# Post-route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set base $::env(ECO_BASE)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set reroute_margin [expr {[info exists ::env(ECO_REROUTE_MARGIN)] ? $::env(ECO_REROUTE_MARGIN) : 10}]
+puts "eco: $base/6_final.odb into $results"
+foreach name {6_final.odb 6_final.sdc 6_final.spef} {
+    if {![file exists $base/$name]} {
+        utl::error FLW 960 "eco: $base/$name is missing"
+    }
+}
+
+# Read the routed database
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists FASTROUTE_TCL
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Constrain the built tree
+# The SDC is read before the parasitics, since a later read times the
+# loads wrongly until the SPEF is read again.
+set ::clock_tree_built 1
+source $::env(XTC_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+}
+
+# Free the test inputs
+# Both modes hold scan_mode and scan_en by case analysis, which hides the
+# nets behind them from the slew checks and the shift paths from hold
+# repair. The flow frees both before its repair at global route.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Count fanout violations
+# OpenSTA's own counter crashes when no fanout limit is set, so the
+# violators of the report are counted instead.
+proc fanout_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all {VIOLATED} $text]
+}
+
+# Measure timing and electrical state
+proc measure {} {
+    set figures [dict create]
+    foreach corner $::env(CORNERS) {
+        dict set figures "$corner setup" [sta::worst_slack -max -scene $corner]
+        dict set figures "$corner hold" [sta::worst_slack -min -scene $corner]
+    }
+    dict set figures slew [sta::max_slew_violation_count]
+    dict set figures capacitance [sta::max_capacitance_violation_count]
+    dict set figures fanout [fanout_violations]
+    return $figures
+}
+
+# Count router markers kept in the database
+proc router_markers {block} {
+    set count 0
+    foreach category [$block getMarkerCategories] {
+        incr count [$category getMarkerCount]
+    }
+    return $count
+}
+
+# Record cells, connections and wires
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $places
+}
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc net_wires {block} {
+    set wires [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set data {}
+        set length [$wire length]
+        for {set index 0} {$index < $length} {incr index} {
+            lappend data [$wire getData $index]
+        }
+        dict set wires [$net getName] $data
+    }
+    return $wires
+}
+
+# Report before
+set before [measure]
+set markers_before [router_markers $block]
+set repair_slew [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+set repair_setup 0
+set repair_hold 0
+foreach corner $::env(CORNERS) {
+    if {[dict get $before "$corner setup"] < 0} { set repair_setup 1 }
+    if {[dict get $before "$corner hold"] < 0} { set repair_hold 1 }
+}
+puts [format "eco: before, router markers %d, slew %d, capacitance %d, fanout %d violations" \
+    $markers_before [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+set wires_before [net_wires $block]
+set changed_nets {}
+set added {}
+set resized {}
+set removed {}
+set repair [expr {$repair_slew || $repair_setup || $repair_hold}]
+if {$repair} {
+    # Take out the fillers
+    remove_fillers
+    set places_before [cell_places $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+
+    # Repair slew, capacitance and fanout
+    if {$repair_slew} {
+        repair_design_helper
+    }
+
+    # Repair setup and hold
+    # The hold buffers (HB*xp67) are freed here alone, as after the tree,
+    # since the platform's *xp* pattern bars them. Each repair runs only
+    # when a corner misses, and then repairs to the flow's margins.
+    unset_dont_use [get_lib_cells */HB*xp67*]
+    if {$repair_setup} {
+        repair_timing_helper -setup
+    }
+    if {$repair_hold} {
+        repair_timing_helper -hold
+    }
+    set_dont_use [get_lib_cells */HB*xp67*]
+
+    # Legalize the new and resized cells alone
+    # Every other cell is locked, so that detailed placement moves nothing
+    # that the repair left in place.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places_before $name]} continue
+        if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Find the changed cells
+    set places_after [cell_places $block]
+    set moved_cells {}
+    dict for {name place} $places_after {
+        if {![dict exists $places_before $name]} {
+            lappend added $name
+            lappend moved_cells $name
+            continue
+        }
+        set old [dict get $places_before $name]
+        if {[lindex $old 0] ne [lindex $place 0]} {
+            lappend resized $name
+            lappend moved_cells $name
+        } elseif {[lrange $old 1 3] ne [lrange $place 1 3]} {
+            lappend moved_cells $name
+        }
+    }
+    dict for {name place} $places_before {
+        if {![dict exists $places_after $name]} { lappend removed $name }
+    }
+
+    # Find the nets whose pins changed or moved
+    set changed [dict create]
+    set pins_after [net_pins $block]
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set changed $name 1
+        }
+    }
+    foreach name $moved_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+        }
+    }
+    set changed_nets [dict keys $changed]
+}
+puts [format "eco: %d cells added, %d resized, %d removed, %d nets changed" \
+    [llength $added] [llength $resized] [llength $removed] [llength $changed_nets]]
+foreach name [lrange $changed_nets 0 49] {
+    puts "eco: changed net $name"
+}
+
+# Free the nets of pins that lost their access points
+# The router can stop with DRT-1231 on a pin next to the new cells, on a
+# net that was not changed. The driver then names the pin, and the net's
+# wire is taken off too, while it keeps the flow's guides.
+set access_nets {}
+if {[llength $changed_nets] && [info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+    set handle [open $::env(ECO_ACCESS_PINS)]
+    foreach pin_name [split [read $handle] "\n"] {
+        set pin_name [string trim $pin_name]
+        if {$pin_name eq ""} continue
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 964 "eco: no cell for the pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        if {![dict exists $changed [$net getName]] && [lsearch -exact $access_nets [$net getName]] < 0} {
+            lappend access_nets [$net getName]
+            puts "eco: net [$net getName] freed for $pin_name"
+        }
+    }
+    close $handle
+}
+
+set rerouted {}
+set markers_after $markers_before
+if {[llength $changed_nets]} {
+    # Take off the changed nets' wires
+    foreach name [concat $changed_nets $access_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $reports/6_0_eco_congestion.rpt
+    foreach name $access_nets {
+        dict set changed $name 1
+    }
+
+    # Keep guides on the changed nets alone
+    # The routed database still holds the flow's guides for every net, and
+    # the detailed router reroutes each net that has guides. Left in place,
+    # they made the router route the whole design again.
+    set guided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[dict exists $changed [$net getName]]} {
+            if {[llength [$net getGuides]]} { incr guided }
+        } else {
+            $net clearGuides
+        }
+    }
+    puts "eco: $guided of [dict size $changed] nets to route have guides"
+
+    # Route the changed nets
+    detailed_route -output_drc $reports/6_0_eco_drc.rpt -output_maze $results/6_0_eco_maze.log \
+        -verbose 1
+    set markers_after [detailed_route_num_drvs]
+
+    # Find the rerouted nets
+    set wires_after [net_wires $block]
+    dict for {name data} $wires_after {
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $data} {
+            lappend rerouted $name
+        }
+    }
+    foreach name $rerouted {
+        if {![dict exists $changed $name]} { puts "eco: rerouted unchanged net $name" }
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 961 "eco: the design has unrouted nets after detailed routing"
+    }
+}
+
+# Fill and connect the supplies
+if {$repair} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+}
+global_connect
+
+# Write the results
+orfs_write_db $results/6_1_fill.odb
+file copy -force $base/6_final.sdc $results/6_1_fill.sdc
+file copy -force $base/6_final.sdc $results/6_final.sdc
+
+# Extract and report after
+if {[llength $changed_nets]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
+    }
+}
+set after [measure]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Summarize
+set rows {}
+foreach corner $::env(CORNERS) {
+    lappend rows [list "$corner setup WNS (ps)" [format %.1f [dict get $before "$corner setup"]] \
+        [format %.1f [dict get $after "$corner setup"]]]
+    lappend rows [list "$corner hold WNS (ps)" [format %.1f [dict get $before "$corner hold"]] \
+        [format %.1f [dict get $after "$corner hold"]]]
+}
+foreach item {slew capacitance fanout} {
+    lappend rows [list "max $item violations" [dict get $before $item] [dict get $after $item]]
+}
+lappend rows [list "router violations" $markers_before $markers_after]
+puts "eco: [format {%-28s %10s %10s} item before after]"
+foreach row $rows {
+    puts "eco: [format {%-28s %10s %10s} {*}$row]"
+}
+set limit [expr {[llength $changed_nets] + [llength $access_nets] + $reroute_margin}]
+puts [format "eco: %d cells added, %d resized, %d removed" [llength $added] [llength $resized] [llength $removed]]
+puts [format "eco: %d nets changed, %d freed for pin access, %d rerouted, at most %d allowed" \
+    [llength $changed_nets] [llength $access_nets] [llength $rerouted] $limit]
+if {![llength $changed_nets]} {
+    puts "eco: no net changed, the design is the base one"
+}
+
+# Fail on a bad route
+if {$markers_after > 0} {
+    utl::error FLW 962 "eco: $markers_after router violations remain"
+}
+if {[llength $rerouted] > $limit} {
+    utl::error FLW 963 "eco: [llength $rerouted] nets rerouted for [llength $changed_nets] changed"
+}
+puts "eco: done"
