@@ -231,11 +231,65 @@ revb_route_2.
 Power grid
 ----------
 
-Rails run on M1 and M2, with straps on M5 to M7 and a mesh on M8 and M9,
-which carry no signals. Each bank gets M5 straps across its M4 supply pins.
-The static drop limit is 3% on each rail, with 2.5 mW for each bank and
-1.5 mW for each 128x64 macro. The feed points model the SoC grid and are
-stated in the integration notes.
+Rails run on M1 and M2 under every row. Straps on M5, M6 and M7 take the
+current up through the signal layers, and a mesh on M8 and M9, which carry
+no signals, spreads it from the bumps. Each bank and store gets M5 straps
+every 2.16 um across its M4 supply pins, joined to the core M6 straps above
+it. The supply pins are the M9 straps, where the SoC lands its bumps.
+
+========  =========  ============  =======================================
+Layer     Width      Pitch (rail)  Connection
+========  =========  ============  =======================================
+M1, M2    0.018 um   0.54 um       cell rails, stacked at every M5 strap
+M5        0.120 um   10.8 um       2.16 um over the macros
+M6        0.288 um   10.8 um
+M7        0.544 um   10.8 um       V6 arrays at a 0.078 um cut pitch
+M8        1.6 um     7.2 um
+M9        1.6 um     7.2 um        V8 arrays at a 0.114 um cut pitch
+========  =========  ============  =======================================
+
+The grid is sized from the load current. Over the load window the block
+draws 64.1 mW (run reva_ir_1), so each rail carries I = 64.1 mW / 0.7 V =
+92 mA. Of it, 73 mA is in the 18 macros, which cover 30% of the core, so
+the current density is about 6.1 uA/um2 over a macro and 0.7 uA/um2 over
+the logic. The limit is 3% of 0.7 V, 21 mV on each rail, from the bump
+points down.
+
+A strap of width w and sheet resistance R at a pitch p, which collects a
+current density j and is fed from both ends of a span L, drops
+j p R L^2 / (8 w) at its middle. The kit gives 0.463 ohm a square on M5,
+0.38 on M6 and 0.401 on M7 to M9. With the density over a macro, each
+layer between two feeds above it drops:
+
+========================  ======================  ============
+Layer                     Span between feeds      Drop
+========================  ======================  ============
+M5 over a macro           10.8 um (M6)            0.7 mV
+M6                        10.8 um (M7)            1.3 mV
+M7                        7.2 um (M8)             0.3 mV
+M8                        7.2 um (M9)             0.1 mV
+M8 and M9 from the bumps  43.2 um bump pitch      about 1 mV
+========================  ======================  ============
+
+The mesh term is the spreading from one bump. Each rail's mesh has a
+sheet resistance of 0.401 x 7.2 / 1.6 = 1.8 ohm a square in each
+direction, and a bump carries 92 mA / 24 = 3.8 mA on average. The 16 um
+pad covers three M9 straps of its rail at the 7.2 um pitch, so the current
+enters over most of the pad rather than at one strap.
+
+The grid it replaces had M7 to M9 at 21.6 um and one M9 strap under each
+bump, and dropped 4.14% on VDD (run reva_ir_1). There, the VDD mesh had no
+M8 strap above y = 141 um, and the bump current ran up to 20 um along a
+1.6 um M9 strap before it met M8. M8 and M9 could be widened only to
+2 um, so their pitch was cut instead, and M7 was halved to feed M6 every
+10.8 um. The M7 straps take 5% of its tracks, and M7 carries few signals (0.2% of
+its resources at global route in run reva_route_8).
+
+Measured on the routed database, the drop is 1.80% on VDD and 1.92% on
+VSS (12.6 and 13.5 mV, run reva_route_8), against 3%. The estimate above
+gives about 5 mV for the mesh, and the rest is local. The worst cells are
+clock drivers at the edge of a bank channel, next to the halo, where the
+nearest M5 strap of their rail is up to 7 um away along the rails.
 
 Clock tree
 ----------

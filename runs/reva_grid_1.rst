@@ -7,14 +7,14 @@ databases of runs reva_route_7 and revb_route_2 were measured again with
 them (``signoff run signoff/xtc_revX.toml --only power,ir`` with the results
 folder of each run, run names reva_ir_1 and revb_ir_1).
 
-====================  ============  ============
-Item                  reva_ir_1     revb_ir_1
-====================  ============  ============
-Power, load window    64.09 mW      64.13 mW
-Macros                2.82 to 2.84 mW each
-Drop on VDD           4.14%, 29 mV  4.44%, 31 mV
-Drop on VSS           2.99%         2.99%
-====================  ============  ============
+====================  ===============  ===============
+Item                  reva_ir_1        revb_ir_1
+====================  ===============  ===============
+Power, load window    64.09 mW         64.13 mW
+Each macro            2.82 to 2.84 mW  2.82 to 2.84 mW
+Drop on VDD           4.14%, 29 mV     4.44%, 31 mV
+Drop on VSS           2.99%            2.99%
+====================  ===============  ===============
 
 ::
 
@@ -73,8 +73,8 @@ Item                  reva_ir_1      reva_grid_1
 Power, load window    64.09 mW       62.85 mW
 Drop on VDD           4.14%          1.75%, 12.3 mV
 Drop on VSS           2.99%          1.89%, 13.2 mV
-Worst VDD cell        (93.9, 158.5)  clkbuf_far_5 (43.8, 128.3)
-Worst VSS cell        (93.5, 158.2)  clkbuf_regs_0_ (93.5, 158.2)
+Worst VDD cell        (93.9, 158.5)  ``clkbuf_far_5`` (43.8, 128.3)
+Worst VSS cell        (93.5, 158.2)  ``clkbuf_regs_0_`` (93.5, 158.2)
 ====================  =============  =============
 
 With the new grid the largest I x R of one segment is under 1.6 mV on
