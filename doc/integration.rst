@@ -2,71 +2,360 @@ Integration notes
 =================
 
 Illkirch-XTC is delivered as a hard block with one power domain (VDD, VSS)
-and two clocks. This note gives what you need to place it in the SoC and to
-connect it. The port behaviour is in the interface specification
-(Illkirch-XTC interface).
+and two asynchronous clocks. This note gives what you need to place it in
+the SoC, connect it and time its ports. The behaviour at the ports is given
+in the interface specification (Illkirch-XTC interface), and the structure
+behind it in the specification (Illkirch-XTC specification).
 
 Hand-off views
 --------------
 
-``make handoff`` (revision A) and ``make revb-handoff`` write the views below
-from the routed database into ``build/handoff/reva`` and
-``build/handoff/revb``. Each corner's timing model is written in an OpenROAD
-session that has only that corner's Liberty loaded, and without the SDC's
-input driver, which the model would otherwise add to every arc.
+``make handoff`` (revision A) and ``make revb-handoff`` (revision B) write
+the views below from the revision's final database into
+``build/handoff/reva`` and ``build/handoff/revb``, and then check them
+against that database. ``REVA_FINAL`` and ``REVB_FINAL`` name the database
+folder. Left at the flow's results folder, the flow is run first. The
+supply pins are placed from the feed points of the revision's sign-off
+configuration (``REVA_FEED``, ``REVB_FEED``), which must describe the same
+grid as the database. The views are rebuilt on demand and never committed.
 
-==============  ================================================
-File            Content
-==============  ================================================
-xtc.gds         layout, streamed with the ASAP7 layer map
-xtc.lef         abstract with pins and obstructions
-xtc_slow.lib    timing model at SS, 0.63 V, 100 C
-xtc_fast.lib    timing model at FF
-xtc.v           final Verilog netlist with scan
-xtc.spef        extracted parasitics
-func.sdc        constraints of mode func
-shift.sdc       constraints of mode shift
-==============  ================================================
+========================  ========================  ==============================================
+File                      Corner and mode           How it is built
+========================  ========================  ==============================================
+xtc.gds                   layout                    the flow's GDS of the final database
+xtc.lef                   layout                    written from the database and the feed points
+xtc.v                     netlist                   write_verilog, without fill, decap and tap cells
+xtc.spef                  nominal RC, every corner  extract_parasitics with the platform's rules
+xtc_func.sdc              func                      write_sdc after reading constraints/func.sdc
+xtc_shift.sdc             shift                     write_sdc after reading constraints/shift.sdc
+xtc_func_slow.lib         SS, 0.63 V, 100 C, func   write_timing_model, SS cells only
+xtc_func_typical.lib      TT, 0.70 V, 25 C, func    write_timing_model, TT cells only
+xtc_func_fast.lib         FF, 0.77 V, 0 C, func     write_timing_model, FF cells only
+xtc_shift_slow.lib        SS, shift                 as for func
+xtc_shift_typical.lib     TT, shift                 as for func
+xtc_shift_fast.lib        FF, shift                 as for func
+========================  ========================  ==============================================
 
-Outline and pins
-----------------
+The abstract has the database's signal pin shapes. VDD and VSS are M9
+pins, one for each bump: the length of strap under a 16 um pad, centred on
+the bump's feed points, so the pins follow the grid and the bump plan.
+M1 to M8 are obstructed over the whole block. On M9 only the rest of the
+straps is obstructed, so bump vias can land on the pins alone.
 
-===========  =====================  ==============================
-Revision     Die (um)               Utilization after placement
-===========  =====================  ==============================
-A            257.472 x 162.540      see the run table in runs/
-B            239.436 x 162.540      see the run table in runs/
-===========  =====================  ==============================
+Each timing model is written in an OpenROAD session of its own with one
+corner's cells loaded. The SRAMs have one Liberty view, typical, which is
+used at every corner. The kit has one RC corner, so xtc.spef serves the SS,
+TT and FF models alike. The models are written without the SDC's input
+drivers, which write_timing_model would add to every arc. Inputs have setup
+and hold constraints to their clock pin, outputs a clock-to-output table
+against the load, and each clock pin its earliest and latest insertion. In
+mode shift the resets also have combinational arcs to apb_pready, in_ready
+and pk_valid through the synchronizer bypass. VDD and VSS are pg_pins.
 
-The ingress pins (in_*) are on the west edge and the peak stream pins (pk_*)
-on the east edge. APB, clocks, resets and scan pins are on the north edge,
-within the west 85% of revision A's width. West, north and south pins of
-revision B sit exactly where revision A has them, and east pins follow the
-narrower edge in the same order.
+write_timing_model builds an output table from the cell that drives the
+pin. It takes the arrival at the pin and adds the change in that cell's
+own delay as its load grows, and gives that cell's own output slew as the
+transition. The port net counts only as a lumped capacitance, which the
+model puts on the output pin (5.11 fF on apb_pslverr of run reva_route_7),
+and the net's resistance is left out. A timer adds the pin's capacitance
+to the load, so the raw SS func table of apb_pslverr gives 257.1 ps at
+10 fF where the layout times 263.2 ps, and a rise transition of 91.4 ps
+where the pin sees 125.1 ps. The tables do not change with the SDC's
+output load.
 
-Clocks and resets
------------------
+Every clock-to-output and combinational table is therefore replaced in the
+same session. For each load of the table's index (1.44 fF to 92.16 fF) the
+load is set on every output and the SPEF is read again. The latest arrival
+at the pin from each clock, the delay from each input with a combinational
+arc (arriving unclocked at zero) and the pin's worst slew are then taken
+from the path search (find_timing_paths), with the derates and input
+delays removed as write_timing_model removes them. The output pins'
+capacitance is set to zero, since the port net is in the tables. The
+tables hold the layout's own timing at their index points and are linear
+between them.
 
-clk_core and pclk are asynchronous. Both resets may be asserted at any
-time, asynchronously, and must meet the minimum lengths of the interface
-specification. In mode shift, scan_mode and scan_en are held high and both
-clocks run at 10 ns.
+Note the following when you time the block at the SoC:
+
+- The models hold no OCV derate. Derate their arcs as your own cells
+  (the block's SDC takes 5%, and 10% on the SRAMs).
+- Read an output table at the load beyond the pin, which is the SoC's net
+  and its receivers.
+- A clock-to-output arc is the latest path at its corner. An output can
+  change earlier (by up to 172 ps at SS and 108 ps at FF in mode func in
+  run reva_route_7), so hold at the receiving registers needs flat timing
+  or that margin.
+- The resets have setup arcs only, because the SDC takes no hold check on
+  them. write_timing_model gives every max check as a setup arc, and a
+  reset's setup arc is the worst of its recovery checks at the synchronizer
+  flops and, in mode shift, the setup checks of the registers behind the
+  bypass (for rst_core_n at SS, 473.1 ps at the root clock gate).
+- The SDC is in ps and fF. Its port budgets name leaf pins of xtc.v as
+  reference pins, and it has no set_driving_cell.
+
+The check (``scripts/check_views.tcl`` and ``scripts/check_views.py``)
+times the database again for each corner and mode, with the hand-off SDC
+and SPEF and the derates removed, and compares each view with the
+database. Every input arrives at zero, with the clock of its SDC budget or
+unclocked. A path from an input on to an output is compared as a
+combinational arc and never as a constraint, even where the SDC's max
+delay from the input makes it a checked path. The model's output tables
+are read at 10 fF plus the pin's own capacitance, as a timer reads them.
+The check fails on a missing or empty view, a line it cannot read, a
+crashed session, or any of the differences below.
+
+============  =================================================================
+View          Compared with the database
+============  =================================================================
+xtc.lef       size, and every signal pin's name, direction, layer and
+              rectangle, exactly; each supply shape on a strap of its rail and
+              over a feed point, and each feed point on a pin; M1 to M8
+              obstructed whole, and every M9 strap covered by pins and
+              obstructions
+\*.lib        pin list; each setup and hold constraint, clock-to-output,
+              combinational delay and output transition at 10 fF, and clock
+              insertion against report_checks and report_clock_latency,
+              within 5 ps; an arc on one side only
+xtc.v         port list, and the number of cells of each type
+xtc.spef      header, and every driver with a load annotated
+\*.sdc        clocks present
+xtc.gds       top cell xtc, within the die
+============  =================================================================
+
+On the views of run reva_route_7 the check passes, with every arc within
+0.79 ps of the layout's timing (922 comparisons in each func model and 61
+in each shift model). On those of run revb_route_2 it passes within B_WORST ps.
+``make handoff`` takes about 18 minutes, most of it in the six model
+sessions, which time the outputs at seven loads each. ``make
+check-handoff`` and ``make revb-check-handoff`` repeat the check alone on
+views that are already written (about 6 minutes).
+
+Outline
+-------
+
+Both revisions have the same height, and revision B takes 93% of the width
+of revision A. The core keeps a margin of 2.160 um on every side. The
+utilization of each revision is derived in the specification (Floorplan).
+
+========  =================  =================  =============
+Revision  Die (um)           Core (um)          Sites x rows
+========  =================  =================  =============
+A         257.472 x 162.540  253.152 x 158.220  4,688 x 586
+B         239.436 x 162.540  235.116 x 158.220  4,354 x 586
+========  =================  =================  =============
+
+Signals inside the block are routed on M2 to M7. M8 and M9 hold only the
+supply mesh, and the M9 straps are the block's supply pins (see `Power`_).
+
+Pins
+----
+
+Every signal pin is one rectangle on the die edge, and no pin is on the
+south edge.
+
+==========  =====  ==============================================================
+Edge        Layer  Pins, in order
+==========  =====  ==============================================================
+west        M4     in_valid, in_ready, in_last, in_data[0] to in_data[63], from
+                   north to south, centred on the middle band
+north       M5     scan_en, scan_mode, scan_in[0] to scan_in[7], scan_out[0] to
+                   scan_out[7], presetn, pclk, apb_psel, apb_penable, apb_pwrite,
+                   apb_paddr[0] to apb_paddr[11], apb_pwdata[0] to
+                   apb_pwdata[31], apb_prdata[0] to apb_prdata[31], apb_pready,
+                   apb_pslverr, rst_core_n, from west to east, with clk_core
+                   between apb_pwdata[14] and apb_pwdata[15]
+east        M4     pk_valid, pk_ready, pk_data[0] to pk_data[63], from north to
+                   south, centred on the middle band
+==========  =====  ==============================================================
+
+clk_core sits over the channel of the second north bank pair, where the
+root clock gate is placed, and the north pins keep 4 um clear of it on
+each side. Every north pin lies within the west 85% of the width.
+
+Revision B keeps every west and north pin exactly where revision A has it,
+so one SoC route serves both. Its east pins keep their heights and their
+order on the narrower edge. ``scripts/check_pins.tcl`` compares the two
+revisions, and on the routed databases of runs reva_route_6 and
+revb_route_1 it found 170 of 170 west and north pins in place and no east
+pin moved along the edge.
+
+The side, layer and position of every pin are listed in Illkirch-XTC
+revision A pins and Illkirch-XTC revision B pins. Both tables are written by
+``scripts/pin_table.tcl`` from a routed database and are not edited by
+hand. After a new routed run, write them again with the run's name, for
+example::
+
+    PINS_DB=build/reva/results/asap7/xtc/base/6_final.odb PINS_REVISION=A \
+        PINS_RUN=reva_route_7 PINS_OUT=doc/pins_reva.rst \
+        openroad -exit -no_init -threads 1 scripts/pin_table.tcl
+
+The script stops without writing anything when a pin has more than one
+shape or lies off the die edge.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch,
-VDD and VSS alternating 3.2 um apart. The SoC must land one 16 um bump of
-each rail every 43.2 um in both directions on them. VDD bumps sit on every
-other VDD strap from the west edge, starting at x = 16.16 um, and VSS bumps
-on every other VSS strap starting at x = 34.56 um, both in rows at y =
+The block's supply pins are its M9 straps, 1.6 um wide and 7.2 um apart
+on each rail, VSS 3.2 um west of each VDD strap. The SoC must land one
+16 um bump of each rail every 43.2 um in both directions. VDD bump columns
+start at x = 16.16 um and VSS columns at x = 34.56 um, both in rows at y =
 21.6, 64.8, 108.0 and 151.2 um. That is 24 bumps of each rail in revision A
-and 24 VDD and 20 VSS bumps in revision B. The sign-off configuration models
-each bump as three points on its strap, at its centre and 7 um either side
-(written by ``scripts/feed_points.tcl`` from the floorplan database).
+and 24 VDD and 20 VSS bumps in revision B. Each pad covers three M9 straps
+of its rail (two for the VSS column at x = 250.56 um in revision A, which
+the die edge cuts), and must connect to those alone. The sign-off
+configuration models each bump as three points on each of those straps, at
+the bump's centre row and 7 um either side (written by
+``scripts/feed_points.tcl`` from the floorplan database).
 
-The static drop of each rail must stay within 3% of the supply, with each
-bank taken at 2.5 mW and each 128x64 macro at 1.5 mW. The drop measured by
-sign-off is the block's own, from the bump points down. The drop in the
-bumps and in the SoC's grid comes on top of it and is the SoC's share of the
-limit.
+The static drop of each rail must stay within 3% of the supply. The grid
+is sized for each bank at 2.5 mW and each 128x64 macro at 1.5 mW, and over
+the load window each macro draws 2.82 to 2.84 mW from its Liberty clock
+energy alone (``scripts/check_macro_power.py``, run reva_route_8), which
+covers that assumption. The drop measured by sign-off is the block's own,
+from the bump points down, and was 1.80% on VDD and 1.92% on VSS in run
+reva_route_8. The drop in the bumps and in the SoC's grid comes on top of
+it and is the SoC's share of the limit.
+
+Clocks
+------
+
+clk_core runs at 1 GHz and pclk at 100 MHz, and the two are asynchronous.
+Every crossing between them inside the block goes through a synchronizer or
+a handshake, so the SoC needs no phase relation between them. In mode shift
+both run at 10 ns. The constraints take 30 ps of setup and 10 ps of hold
+uncertainty on each clock, which must cover the jitter of the SoC's clocks
+at the pins.
+
+Each clock enters a tree of its own. The port budgets below are counted
+from the mean clock arrival at the registers behind the ports, so you must
+clock the registers on the other side of each port at that mean arrival,
+or take the difference out of the budget. The table gives the mean arrival
+at each corner as sign-off measures it, and the largest distance of a port
+register from the mean. The hand-off timing models include the clock
+insertion in their arcs.
+
+=========  ======  ==================  ==================
+Clock      Corner  Mean / spread (ps)  Mean / spread (ps)
+                   reva_route_6        revb_route_1
+=========  ======  ==================  ==================
+clk_core   SS      217.8 / 24.6        220.9 / 17.6
+clk_core   TT      169.9 / 21.0        172.9 / 16.2
+clk_core   FF      145.4 / 20.8        148.3 / 15.8
+pclk       SS      179.0 / 9.7         178.1 / 7.8
+pclk       TT      130.7 / 7.5         129.7 / 6.9
+pclk       FF      105.5 / 7.2         104.5 / 6.5
+=========  ======  ==================  ==================
+
+The insertion delay of the whole clk_core tree, to its latest and its
+earliest sink, is given with its budget in the specification (Clock tree).
+
+Resets
+------
+
+rst_core_n resets the clk_core domain and presetn the APB slave. Both are
+active low and asserted asynchronously, and each is released through a
+two-stage synchronizer in its own domain, so you can drive them from any
+source. Their minimum lengths, alone and together, are given in the
+interface specification (Resets). The lengths count clock edges, so the
+clock of each domain must run for the whole reset.
+
+At power-up, assert both resets together and release them together. Held
+for the minimum length, they bring every register to its reset value from
+any start state. After that, each reset can be given alone:
+
+- After a core reset, RUN is 0 and in_ready stays low. The APB side
+  refuses every access with PSLVERR for up to four pclk cycles after the
+  core leaves reset, so software polls a register until an access
+  completes without PSLVERR, writes its RATIO and SCALE values again and
+  sets RUN. The kernel store keeps its contents.
+- After an APB reset, the core carries on, and the first access after it
+  only gets more wait states.
+
+Resets that overlap without being given together are not excluded by the
+interface specification, but they are not verified. In mode shift each
+synchronized reset follows its port directly.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the clock edge at the
+registers on the other side to the pin for an input, and from the pin to
+that clock edge for an output. The minimum outside delay is 0 for every
+port, so the hold checks at the pins assume no delay outside. The constraints
+drive each input with a BUFx2_ASAP7_75t_R and load each output with 10 fF,
+and the SoC's drivers and loads must be at least as strong and at most as
+heavy.
+
+===================================  ========  ==========  ===========
+Ports                                Clock     func (ns)   shift (ns)
+===================================  ========  ==========  ===========
+in_valid, in_data, in_last           clk_core  0.40        0.40
+in_ready                             clk_core  0.40        0.40
+pk_ready                             clk_core  0.45        0.45
+pk_valid, pk_data                    clk_core  0.45        0.45
+apb_psel, apb_penable, apb_pwrite    pclk      5.0         5.0
+apb_paddr, apb_pwdata                pclk      5.0         5.0
+apb_prdata, apb_pready, apb_pslverr  pclk      5.0         5.0
+scan_in[6:0], scan_out[6:0]          clk_core  0.40        2.0
+scan_in[7], scan_out[7]              pclk      5.0         2.0
+===================================  ========  ==========  ===========
+
+rst_core_n and presetn have no budget. Inside the block, their paths to
+the synchronizer clears and on to in_ready, pk_valid and apb_pready are
+bounded at one period of their own clock (10 ns in mode shift).
+scan_mode and scan_en are held by case analysis in both modes, so no path
+from them is timed as a signal, and they must be static while the block
+runs in either mode.
+
+Scan chains
+-----------
+
+In mode shift, scan_mode and scan_en are held high and both clocks run at
+10 ns. Each chain then shifts one bit on each rising edge of its clock, from
+scan_in[i] to scan_out[i]. A link goes from one flop's QN to the next SI,
+so a chain with an odd number of flops returns the complement of what was
+shifted in. In function both pins are held low.
+
+Chains 0 to 6 hold the clk_core flops, split by position into seven
+stripes from west to east, and chain 7 holds the pclk flops. Each stripe
+is ordered in rows of 10 um from south to north, so every chain ends near
+its pin on the north edge. Each scan input reaches its first flop through
+a hold buffer, and each scan output is driven by a buffer of its own. The
+lengths below were traced from the routed databases by the scan flush test
+(``tests/scan/run.sh final``), which passed on all eight chains.
+
+=====  ========  ============  ============  ===========
+Chain  Clock     Flops         Flops         Output
+                 reva_route_6  revb_route_1
+=====  ========  ============  ============  ===========
+0      clk_core  839           839           inverted
+1      clk_core  839           839           inverted
+2      clk_core  839           839           inverted
+3      clk_core  839           839           inverted
+4      clk_core  839           839           inverted
+5      clk_core  839           839           inverted
+6      clk_core  834           834           true
+7      pclk      85            85            inverted
+=====  ========  ============  ============  ===========
+
+The reset synchronizers are not on any chain. Only shift is verified, and
+no capture procedure or test patterns are delivered with the block.
+
+Estimates from the SRAM views
+-----------------------------
+
+The kit's SRAM timing views (fakeram_256x64 and fakeram7_128x64) are given
+at the typical corner only. The constraints use them at every corner with a
+10% derate instead of the 5% on the cells, and sign-off marks every path
+that touches a macro as an estimate. The following rest on them:
+
+- setup and hold of every path from or to a macro pin at the slow and fast
+  corners, including the bank reads through both mux levels to the lanes,
+  and the minimum period at the macro clock pins
+- the macro power in the power and static IR drop checks, which the SRAM
+  Liberty gives as a fixed energy on each clock edge
+- every figure at global placement in the run records
+
+Every port is registered inside the block, so no port path passes through
+a macro, and the port budgets and the hand-off timing models do not rest on
+these views.
+

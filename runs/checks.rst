@@ -135,5 +135,6 @@ Worst clock-to-output low at 10 fF  19.1 ps       under 1 ps    26.0 ps       un
 
 The after columns are from ``make handoff`` and ``make revb-handoff`` with
 the earlier feed points that match those databases. ``make handoff`` now
-takes about 18 minutes, of which the model sessions take 11. The constant
-check against a new database with the default feed points is still open.
+takes about 18 minutes, of which the model sessions take 11. The views
+have not yet been written from a database with the 7.2 um M9 grid and the
+feed points of the sign-off configuration.

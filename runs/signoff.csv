@@ -12,7 +12,7 @@ xtc_reva,exceptions,20
 xtc_reva,hold_slack_ns,0.008532
 xtc_reva,max_delays_ns,11
 xtc_reva,period_ns,1
-xtc_reva,power_mw,107.091
+xtc_reva,power_mw,64.1151
 xtc_reva,setup_slack_ns,0.021974
 xtc_reva,synth_cells,42804
 xtc_reva,timed_endpoints,27908
@@ -30,7 +30,7 @@ xtc_revb,exceptions,20
 xtc_revb,hold_slack_ns,0.012933
 xtc_revb,max_delays_ns,11
 xtc_revb,period_ns,1
-xtc_revb,power_mw,107.131
+xtc_revb,power_mw,64.1333
 xtc_revb,setup_slack_ns,0.019125
 xtc_revb,synth_cells,42804
 xtc_revb,timed_endpoints,27978
