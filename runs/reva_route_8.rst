@@ -46,7 +46,20 @@ The record miss is the power figure recorded under the old limits, which
 added a constant per macro. It was recorded again from these databases
 (``signoff run ... --only power --record``).
 
-The slew miss is on a net that the flow's repair saw within its limit
+Revision B: SIGNOFF PASS, 29 checks pass (the power figure had been
+recorded again from its database before the record check read it).
+
+::
+
+    PASS  ir           2 of 2 items passed, 1396 s
+          drop/VDD 2.2583 % (at most 3), 15.8 mV at clkbuf_far_5 (147.582, 117.45)
+          drop/VSS 1.815 % (at most 3), 12.7 mV at clkfree_delay_2 (94.932, 158.22)
+    SIGNOFF PASS xtc_revb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's setup slack is +26.6 ps and its hold slack +13.1 ps (FF),
+with 51.3% utilization and 324,588 um of signal wire.
+
+The slew miss of revision A is on a net that the flow's repair saw within its limit
 before routing. Design repair now aims at 90% of each slew limit
 (SLEW_MARGIN = 10 in flow/reva/config.mk), and the ECO stage repairs what
 is still over after routing.
