@@ -44,9 +44,9 @@ resets for 60 ns from an all-X start in Icarus and checks that the control
 outputs are known after them. ``tests/fourstate/run_minimum.sh`` holds both
 resets for exactly the minimum length from an all-X start, starts an APB
 access in the first pclk cycle after the release, and reads every register
-and the kernel holding register against their reset values. ``tests/scan/run.sh`` flushes the eight scan
-chains of a placed or routed netlist, and ``model/test_model.py`` checks the
-model itself.
+and the kernel holding register against their reset values.
+``tests/scan/run.sh`` flushes the eight scan chains of a placed or routed
+netlist, and ``model/test_model.py`` checks the model itself.
 
 ==============================  ======================  ===============================
 Test                            CI step                 Sign-off (``make signoff``)
@@ -55,7 +55,7 @@ nine bench runs, RTL            signoff_function        bench, coverage, mutants
 nine bench runs, netlists       none                    gatesim
 tests/unit/run_apb_regs.sh      unit_apb_regs           none
 tests/fourstate/run.sh          fourstate               after both revisions
-tests/fourstate/run_minimum.sh  none yet                none yet
+tests/fourstate/run_minimum.sh  fourstate_minimum       after both revisions
 tests/scan/run.sh               none                    on each routed database
 model/test_model.py             model                   none
 ==============================  ======================  ===============================
@@ -99,7 +99,7 @@ covers it. A row marked missing has no test.
    * - access in the first pclk cycle after both resets from an
        unknown state
      - tests/fourstate/run_minimum.sh
-     - not in CI yet
+     - fourstate_minimum
    * - ingress beat offered in the first clk_core cycle after a core
        reset
      - missing. Every run drops in_valid when a core reset is asserted,
@@ -116,8 +116,8 @@ covers it. A row marked missing has no test.
    * - both resets together at the minimum length
      - test=reset_sweep (from the state left by traffic);
        tests/fourstate/run_minimum.sh (from an all-X start)
-     - signoff_function and gatesim for the sweep, none yet for the
-       four-state check
+     - signoff_function and gatesim for the sweep, fourstate_minimum
+       for the four-state check
    * - random start state
      - every bench run from three random starts and all ones, with the
        start-up reset of 10 pclk cycles; tests/fourstate/run.sh from
@@ -228,5 +228,5 @@ Runs reva_route_7 and revb_route_2 changed only the repair before global
 routing, and sign-off's electrical, slack and clocks checks were run on
 them. Their gate-level, equivalence and scan checks were not run, so the
 netlist rows of the results table still give runs reva_route_6 and
-revb_route_1. ``tests/fourstate/run_minimum.sh`` is not yet a step of CI or
-of ``make signoff``.
+revb_route_1. ``tests/fourstate/run_minimum.sh`` runs in CI (step
+fourstate_minimum) and at the end of ``make signoff``.
