@@ -35,12 +35,22 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
 }
 
-# Free the test inputs
-# Both modes hold scan_mode and scan_en by case analysis, which hides the
-# nets behind them from the slew checks and the shift paths from hold
-# repair. The flow frees both before its repair at global route.
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
+# Free or hold the test inputs
+# Setup and hold are measured and repaired in mode func, with scan_mode
+# and scan_en held at 0 as sign-off holds them. Freed, they join the two
+# modes' paths into ones that no mode has, and a first release run
+# repaired 147 hold endpoints that sign-off did not see. Slew, load and
+# fanout are measured and repaired with both freed, since sign-off holds
+# every net to those limits, constant or not.
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_test_inputs {} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Count fanout violations
 # OpenSTA's own counter crashes when no fanout limit is set, so the
@@ -59,14 +69,24 @@ proc measure {} {
         dict set figures "$corner setup" [sta::worst_slack -max -scene $corner]
         dict set figures "$corner hold" [sta::worst_slack -min -scene $corner]
     }
+    free_test_inputs
     dict set figures slew [sta::max_slew_violation_count]
     dict set figures capacitance [sta::max_capacitance_violation_count]
     dict set figures fanout [fanout_violations]
+    hold_test_inputs
     return $figures
 }
 
 # Count router markers kept in the database
+# The router keeps a category for each of its passes ("DRC - iter 5") and
+# one for its final result ("DRC"). Only the final one counts. Without it,
+# every category is counted.
 proc router_markers {block} {
+    set final [$block findMarkerCategory DRC]
+    if {$final ne "NULL"} {
+        return [$final getMarkerCount]
+    }
+    puts "eco: no final router category, counting every category"
     set count 0
     foreach category [$block getMarkerCategories] {
         incr count [$category getMarkerCount]
@@ -128,7 +148,9 @@ foreach corner $::env(CORNERS) {
 }
 puts [format "eco: before, router markers %d, slew %d, capacitance %d, fanout %d violations" \
     $markers_before [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]]
+free_test_inputs
 report_check_types -max_slew -max_capacitance -violators -digits 3
+hold_test_inputs
 
 set wires_before [net_wires $block]
 set changed_nets {}
@@ -145,7 +167,9 @@ if {$repair} {
 
     # Repair slew, capacitance and fanout
     if {$repair_slew} {
+        free_test_inputs
         repair_design_helper
+        hold_test_inputs
     }
 
     # Repair setup and hold
@@ -156,7 +180,11 @@ if {$repair} {
     if {$repair_setup} {
         repair_timing_helper -setup
     }
+    # Repair hold to 5 ps only
+    # The flow's 20 ps margin would buffer every endpoint under it, and a
+    # first release run added 138 cells for one endpoint at -0.6 ps.
     if {$repair_hold} {
+        set ::env(HOLD_SLACK_MARGIN) 5
         repair_timing_helper -hold
     }
     set_dont_use [get_lib_cells */HB*xp67*]
@@ -280,10 +308,27 @@ if {[llength $changed_nets]} {
     }
     puts "eco: $guided of [dict size $changed] nets to route have guides"
 
+    # Take the trunk rule off the unchanged nets
+    # The detailed router rewrites the pin connections of every net with a
+    # non-default rule, guides or not, and so changed the 172 clock trunks
+    # of run reva_eco_1. Their wires stay as they are, and the rule goes
+    # back on after routing.
+    set ruled {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+    }
+    puts "eco: trunk rule taken off [expr {[llength $ruled] / 2}] unchanged nets"
+
     # Route the changed nets
     detailed_route -output_drc $reports/6_0_eco_drc.rpt -output_maze $results/6_0_eco_maze.log \
         -verbose 1
     set markers_after [detailed_route_num_drvs]
+    foreach {net rule} $ruled {
+        $net setNonDefaultRule $rule
+    }
 
     # Find the rerouted nets
     set wires_after [net_wires $block]
@@ -322,7 +367,9 @@ if {[llength $changed_nets]} {
     }
 }
 set after [measure]
+free_test_inputs
 report_check_types -max_slew -max_capacitance -violators -digits 3
+hold_test_inputs
 
 # Summarize
 set rows {}
