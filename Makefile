@@ -171,7 +171,8 @@ revb-eco: $(if $(ECO_WORK),,revb-final)
 # check reads that floorplan. The two revisions then run side by side on
 # SIGNOFF_CORES threads each, with their logs in build/logs. Each step
 # runs even when an earlier one fails, and the target fails at the end if
-# any did. The own checks and sign-off read the database of the ECO stage.
+# any did. The own checks and sign-off read the database of the ECO stage,
+# or the routed one where that stage fails.
 # The idle configuration runs only the power check, over the workload's
 # idle window, for the idle-power ratio. SIGNOFF_FLAGS is given to the
 # whole sign-off run of each revision (--release for a release).
@@ -198,15 +199,20 @@ signoff:
 
 signoff-reva:
 	status=0; \
-	$(MAKE) eco || exit 1; \
-	CLOCK_DB=$(REVA_ECO)/6_final.odb CLOCK_SPEF=$(REVA_ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) eco || status=1; \
+	final=$(REVA_ECO); \
+	if [ ! -s $$final/6_final.odb ]; then \
+		final=$(REVA_RESULTS); \
+		echo "signoff-reva: FAIL eco stage, the checks read $$final"; \
+	fi; \
+	CLOCK_DB=$$final/6_final.odb CLOCK_SPEF=$$final/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
-	CHECK_DB=$(REVA_ECO)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
-	SCAN_DB=$(REVA_ECO)/6_final.odb BUILD_DIR=build/scan/reva_final FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/reva_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
-	signoff run signoff/xtc_reva.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_reva.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_reva || status=1; \
-	signoff run signoff/xtc_reva.idle.toml --only power -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_reva.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva \
 		build/signoff/xtc_reva_idle || status=1; \
 	echo "signoff-reva: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
@@ -214,17 +220,22 @@ signoff-reva:
 
 signoff-revb:
 	status=0; \
-	$(MAKE) revb-eco || exit 1; \
-	CLOCK_DB=$(REVB_ECO)/6_final.odb CLOCK_SPEF=$(REVB_ECO)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) revb-eco || status=1; \
+	final=$(REVB_ECO); \
+	if [ ! -s $$final/6_final.odb ]; then \
+		final=$(REVB_RESULTS); \
+		echo "signoff-revb: FAIL eco stage, the checks read $$final"; \
+	fi; \
+	CLOCK_DB=$$final/6_final.odb CLOCK_SPEF=$$final/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
-	PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$(REVB_ECO)/6_final.odb \
+	PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$$final/6_final.odb \
 		openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
-	CHECK_DB=$(REVB_ECO)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
-	SCAN_DB=$(REVB_ECO)/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
-	signoff run signoff/xtc_revb.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_revb.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_revb || status=1; \
-	signoff run signoff/xtc_revb.idle.toml --only power -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xtc_revb.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb \
 		build/signoff/xtc_revb_idle || status=1; \
 	echo "signoff-revb: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \

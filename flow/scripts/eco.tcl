@@ -308,27 +308,10 @@ if {[llength $changed_nets]} {
     }
     puts "eco: $guided of [dict size $changed] nets to route have guides"
 
-    # Take the trunk rule off the unchanged nets
-    # The detailed router rewrites the pin connections of every net with a
-    # non-default rule, guides or not, and so changed the 172 clock trunks
-    # of run reva_eco_1. Their wires stay as they are, and the rule goes
-    # back on after routing.
-    set ruled {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
-    }
-    puts "eco: trunk rule taken off [expr {[llength $ruled] / 2}] unchanged nets"
-
     # Route the changed nets
     detailed_route -output_drc $reports/6_0_eco_drc.rpt -output_maze $results/6_0_eco_maze.log \
         -verbose 1
     set markers_after [detailed_route_num_drvs]
-    foreach {net rule} $ruled {
-        $net setNonDefaultRule $rule
-    }
 
     # Find the rerouted nets
     set wires_after [net_wires $block]
