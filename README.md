@@ -9,57 +9,62 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 
 ![Revision A routed, M2 to M7 (run reva_route_8)](runs/pictures/reva_route_8.png)
 
-**Status: revision B is signed off, revision A is not.** On the denser
-supply grid both revisions are routed to GDS with no router violation and
-a static drop under 2.3% (limit 3%). The whole sign-off run of revision B
-(run revb_route_3) gives SIGNOFF PASS. Revision A (run reva_route_8) gives
-SIGNOFF FAIL on one slew miss, a bank write enable at 326 ps against
-320 ps, and on the load power recorded under the old limits, which has
-since been recorded again. The flow now repairs slew to 90% of each limit
-and has a post-route ECO stage. `signoff/pending` lists nothing. The RTL is
-frozen at commit 17da686.
+**Status: revision B is signed off; revision A's routed database passes
+every sign-off check but its record figure.** Release 1.0 was run from a
+clean checkout of commit 2351790 with `make signoff SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--release` (record runs/release_1_0.rst). Revision B gave
+SIGNOFF PASS (28 checks pass, the lock check is not applicable outside the
+project's home) and passed every own check. Revision A stopped in the
+post-route ECO stage, so its own checks and sign-off were run by hand on
+its routed database from the same checkout: every own check passed, and
+sign-off failed only its record check, on one count of excepted endpoints
+(1,176 against 1,178 recorded) that the new slew margin moved; that figure
+was recorded again and a second sign-off run of revision A follows in the
+release record. `signoff/pending` lists nothing. The RTL is frozen at
+commit 17da686.
 
 ## Targets and results
 
-Figures are from runs reva_route_8 and revb_route_3 (flow of commit
-5eae717) unless the row says otherwise. Sign-off times both modes at the
-slow, typical and fast corners with extracted parasitics and 5% OCV.
+Figures are from the release run of commit 2351790 (release_1_0): the
+routed database of revision A and the ECO-stage database of revision B,
+which has nothing to repair. Sign-off times both modes at the slow,
+typical and fast corners with extracted parasitics and 5% OCV.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | FAIL: 27 checks pass, electrical and record fail | PASS: 29 checks pass |
-| Setup and hold, both modes, SS/TT/FF | slack >= 0 | +27.2 ps, +9.0 ps | +26.6 ps, +13.1 ps |
-| Static IR drop, VDD and VSS | 3% | 1.80%, 1.92% | 2.26%, 1.82% |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 pin over (326 ps, limit 320 ps) | pass |
+| Sign-off, whole run with --release | SIGNOFF PASS | FAIL on the record figure alone, 27 checks pass | PASS, 28 checks pass |
+| Setup and hold, both modes, SS/TT/FF | slack >= 0 | +18.8 ps, +7.6 ps | +19.6 ps, +15.2 ps |
+| Static IR drop, VDD and VSS | 3% | 1.44%, 2.04% | 2.23%, 1.97% |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 317.6 ps, limit 320 ps) | pass (294 ps) |
 | Tile latency (tile_cycles) | 38,000 cycles | 32,960 | same RTL |
-| Die area | 41,850 um2 (A), 38,918 um2 (B) | 41,849 um2 | 38,917 um2 |
-| Clock insertion, skew (check_clock.tcl, SS) | 350 ps, 80 ps | 264.9 ps, 54.9 ps | 269.9 ps, 53.4 ps |
-| Clock-pin slew at TT (sign-off) | 60 ps | 40.9 ps | 35.9 ps |
-| Port register skew, clk_core (sign-off) | 50 ps | 23.7 ps | 16.5 ps |
+| Die area | 41,850 um2 (A), 38,918 um2 (B) | 41,849 um2 | 38,918 um2 |
+| Clock insertion, skew (check_clock.tcl, SS) | 350 ps, 80 ps | 258.5 ps, 52.5 ps | 262.7 ps, 41.9 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 40.7 ps | 37.0 ps |
+| Port register skew, clk_core (sign-off) | 50 ps | 18.3 ps | 13.8 ps |
 | Utilization (routed) | 45% at the start (A), 55% at most (B) | 47.6% | 51.3% |
+| Cells (placed, without fill and taps) | 96,000 at most | 49,033 | 48,881 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Power over the load window (sign-off) | recorded | 64.1 mW, 50.9 mW of it in the macros | 64.1 mW |
-| Macro power over the load window (check_macro_power.py) | 2.5 mW a bank, 1.5 mW a store at least | 2.82 to 2.84 mW each | not run |
-| SLVT share (check_slvt.tcl) | 28% at most | 11.85% | 11.92% |
+| Power over the load window (sign-off) | recorded | 64.0 mW, 50.9 mW of it in the macros | 64.2 mW |
+| Macro power over the load window (check_macro_power.py) | 2.5 mW a bank, 1.5 mW a store at least | 2.82 to 2.84 mW each | pass |
+| Standard-cell idle power (check_idle_power.py) | 15% of load | 9.4% (1.24 of 13.13 mW) | see release_1_0 |
+| SLVT share (check_slvt.tcl) | 28% at most | 11.84% | 11.99% |
 | Scan shift, eight chains (tests/scan) | every chain flushes | pass | pass |
 | Pin positions against revision A (check_pins.tcl) | west and north exact, east in order | | pass, 170 of 170 |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% caught | pass | same RTL |
-| Gate-level bench, equivalence, crossings | pass | pass | pass |
-
-The standard-cell idle power (check_idle_power.py, limit 15% of load) was
-last measured on runs reva_route_6 and revb_route_1, at 9.7% and 9.5%. The
-SRAMs draw their clock energy in both windows, so the whole block idles at
-about 73% of its load power. The macros are printed apart and not judged.
+| Bench, coverage, mutants, gate-level bench, equivalence, crossings | pass | pass | pass |
 
 ## Known weaknesses
 
-- The post-route ECO stage repaired the scan_mode slew miss of run
-  reva_route_6 (run reva_eco_1), but its router also rewrote the pin
-  connections of 172 clock nets that it was not given, so the stage's own
-  reroute limit fails on a real repair. On a database with nothing to
-  repair, the stage passes the design through unchanged.
-- The hand-off views were checked against the databases of runs
-  reva_route_7 and revb_route_2, not yet against the denser grid.
+- The post-route ECO stage does not yet reroute only the nets that it
+  changes. On run reva_route_6 it repaired the scan_mode slew miss, but its
+  router also rewrote the pin connections of 172 clock nets (run
+  reva_eco_1). On the release database of revision A it timed a hold
+  endpoint at -0.6 ps that sign-off times at +7.6 ps, added one buffer and
+  then stopped with unrouted nets, with the trunk rule taken off the
+  unchanged nets (a change since reverted). `make signoff` then signs off
+  the routed database and counts the stage as failed.
+- The whole-block idle power is 5.6% of load; the SRAMs are not judged.
+- The lock check is not applicable in a checkout outside the project's
+  home, so the release run did not exercise it; CI does.
 
 ## Tools
 
@@ -79,14 +84,15 @@ positions.
 | `make ci` | The test command: model and unit tests, four-state reset checks, `signoff run --only lock,design,bench,coverage,mutants`, revision A through global placement with its floorplan, size and early sign-off checks, and revision B's floorplan (from revision A's netlist) with its pin check, side by side |
 | `make final`, `make revb-final` | Each revision to GDS in `build/reva` and `build/revb` |
 | `make eco`, `make revb-eco` | The post-route ECO stage on the routed database, into the eco variant |
-| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result, and the whole sign-off run of each with its idle-power run |
+| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), and the whole sign-off run of each with its idle-power run; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff`, `make revb-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. In run reva_route_8, revision A took 50 minutes of
-detailed routing at 6 threads beside revision B, and a whole sign-off run
-takes 30 to 40 minutes at 5 threads.
+committed files. In the release run both revisions took 39 minutes of
+detailed routing at 7 threads each, side by side, and a whole sign-off run
+took 25 to 40 minutes at 7 threads. `make handoff` takes about
+18 minutes a revision.
 
 ## Documents
 
