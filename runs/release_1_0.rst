@@ -115,3 +115,28 @@ Worst slew at SS                   317.6 ps (320)     294.0 ps (320)
 Utilization                        47.6%              51.3%
 Signal wire                        332,150 um         324,491 um
 =================================  =================  =================
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make revb-handoff`` were run from the working tree
+of commit e5fc454, whose view scripts equal the release commit's, on the
+release databases (revision A's routed database, revision B's ECO-stage
+database), with the feed points of the sign-off configurations::
+
+    make handoff REVA_FINAL=<checkout>/build/reva/results/asap7/xtc/base HANDOFF_DIR=build/handoff_rel
+    make revb-handoff REVB_FINAL=<checkout>/build/revb/results/asap7/xtc/eco HANDOFF_DIR=build/handoff_rel
+
+::
+
+    check: PASS every view in build/handoff_rel/reva matches its layout
+    check: PASS every view in build/handoff_rel/revb matches its layout
+
+Record
+------
+
+runs/signoff.csv holds the figures that the release databases moved
+(excepted and timed endpoints, from the record runs above). The other
+figures were recorded from runs reva_route_8 and revb_route_3 and lie
+within sign-off's 2% of the release figures, which its record check
+compared.
