@@ -28,6 +28,8 @@ reva_route_7  A    GDS           +17.2       0.0       +29.6      0         0   
 revb_route_2  B    GDS           +16.6       0.0       +24.1      0         0                            --
 reva_route_8  A    GDS           +27.2       0.0       +32.2      0         0                            47.6%
 revb_route_3  B    GDS           +26.6       0.0       +24.1      0         0                            --
+release_1_0   A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
+release_1_0   B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
 ============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
@@ -65,4 +67,6 @@ Records
   reva_route_6, and the clock nets that its router rewrote.
 - reva_route_8.rst: both revisions on the denser grid, with the whole
   sign-off run and the worst paths by group.
+- release_1_0.rst: the clean-checkout ``make signoff`` of both revisions,
+  its two attempts, the verdict lines of every check, and the hand-off views.
 - checks.rst: each check of the project's own and the bad input it failed on.

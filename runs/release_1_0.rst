@@ -120,7 +120,7 @@ Hand-off views
 --------------
 
 ``make handoff`` and ``make revb-handoff`` were run from the working tree
-of commit e5fc454, whose view scripts equal the release commit's, on the
+of commit 162c809, whose view scripts equal the release commit's, on the
 release databases (revision A's routed database, revision B's ECO-stage
 database), with the feed points of the sign-off configurations::
 
