@@ -102,7 +102,14 @@ miss is the record: the slew margin added since the recorded run moved the
 count of endpoints under a timing exception by two. The exceptions and
 constrained figures of both release databases were recorded again
 (``signoff run ... --only exceptions,constrained --record``), and
-revision A's routed database was signed off again with ``--release``.
+revision A's routed database was signed off again with ``--release``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xtc_reva: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both revisions are therefore signed off from the release checkout,
+revision B through ``make signoff`` and revision A on its routed database
+by hand, and ``make signoff`` itself failed on revision A's ECO stage.
 
 =================================  =================  =================
 Figure (sign-off)                  Revision A         Revision B
