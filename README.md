@@ -7,7 +7,7 @@ largest peaks of every pixel to the point-cloud block. It is a flat block in
 ASAP7 at 1.0 GHz with 16 histogram banks and two 128x64 stores, built in two
 outlines from the same RTL: revision A and the 7% narrower revision B.
 
-![Revision A routed, M2 to M7 (run reva_route_8)](runs/pictures/reva_route_8.png)
+![Revision A routed, M2 to M7 (release_1_0)](runs/pictures/release_1_0_reva.png)
 
 **Status: both revisions are signed off.** Release 1.0 was run from a
 clean checkout of commit 2351790 with `make signoff SIGNOFF_CORES=7
