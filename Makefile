@@ -144,9 +144,11 @@ clean-revb:
 	rm -rf $(REVB_WORK)
 
 # Post-route ECO
-# The stage repairs a revision's routed database, reroutes only the nets
-# that it changed, and leaves the result to the flow's own final report and
-# GDS merge in the eco variant. ECO_WORK names another work folder, whose
+# The stage times a revision's routed database at every corner and mode as
+# sign-off does, and hands it on unchanged where nothing misses. Otherwise
+# it repairs it, routes only the nets that it changed while every other net
+# is held, and leaves the result to the flow's own final report and GDS
+# merge in the eco variant. ECO_WORK names another work folder, whose
 # base results are then taken as they stand, without the flow's final
 # target. ECO_REROUTE_MARGIN is how many more nets than were changed the
 # router may reroute. ECO_ACCESS_PINS names a file of pins that the router
@@ -191,7 +193,7 @@ signoff:
 	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
 	wait $$reva || status=1; \
 	wait $$revb || status=1; \
-	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
+	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:|eco-timing:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
 		build/logs/signoff-reva.log build/logs/signoff-revb.log; \
 	tests/fourstate/run.sh || status=1; \
 	tests/fourstate/run_minimum.sh || status=1; \
@@ -211,6 +213,7 @@ signoff-reva:
 	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/reva_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_reva.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
+	scripts/check_eco_timing.sh $$final build/signoff/xtc_reva || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_reva || status=1; \
 	signoff run signoff/xtc_reva.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva \
@@ -234,6 +237,7 @@ signoff-revb:
 	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
 	signoff run signoff/xtc_revb.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
+	scripts/check_eco_timing.sh $$final build/signoff/xtc_revb || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_revb || status=1; \
 	signoff run signoff/xtc_revb.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb \

@@ -7,11 +7,16 @@ work=$2
 base=$work/results/asap7/xtc/base
 results=$work/results/asap7/xtc/eco
 logs=$work/logs/asap7/xtc/eco
+objects=$work/objects/asap7/xtc/eco
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 flow() {
     make -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$work" FLOW_VARIANT="$1" \
         NUM_CORES="$NUM_CORES" DONT_USE_CELLS="$DONT_USE" "${@:2}"
+}
+
+flow_value() {
+    make -s -C "$FLOW_HOME" DESIGN_CONFIG="$config" "print-$1" | sed -n "s/^$1: *//p"
 }
 
 # Give the base its final SDC
@@ -20,9 +25,71 @@ if [ ! -f "$base/6_final.sdc" ]; then
 fi
 
 # Start a clean variant
-rm -rf "$results" "$logs" "$work/reports/asap7/xtc/eco" "$work/objects/asap7/xtc/eco"
-mkdir -p "$results" "$logs"
+rm -rf "$results" "$logs" "$work/reports/asap7/xtc/eco" "$objects"
+mkdir -p "$results" "$logs" "$objects/liberty"
 cp "$base/1_2_yosys.v" "$results/"
+
+# Copy the Liberty files for the timing sessions
+# The clock gates' (ICG) clock arc is read without its "when" condition, as
+# sign-off's timing reads it. With the condition, shift mode picked other
+# clock pins for the port budgets and timed apb_pready 38 ps apart from
+# sign-off (runs/release_1_0_1.rst).
+extra=$(flow_value ADDITIONAL_LIBS)
+for corner in FF SS TT; do
+    case $corner in FF) key=BC ;; SS) key=WC ;; TT) key=TC ;; esac
+    list=()
+    for file in $(flow_value ${key}_NLDM_LIB_FILES) $extra; do
+        case $(basename "$file") in
+            *SEQ*)
+                copy=$objects/liberty/$(basename "${file%.gz}")
+                if [[ $file == *.gz ]]; then zcat "$file"; else cat "$file"; fi \
+                    | sed '/^ *when : "(ENA) + (!ENA \* SE)";$/d' >"$copy"
+                list+=("$copy")
+                ;;
+            *) list+=("$file") ;;
+        esac
+    done
+    echo "${list[*]}" >"$objects/liberty/$corner.list"
+done
+echo "eco: Liberty for FF, SS and TT in $objects/liberty"
+
+# Time a database at every corner and mode, one session each
+# Sessions run side by side on one thread each. Tables go to DIR/MODE_CORNER.tsv.
+time_all() {
+    local odb=$1 spef=$2 dir=$3 pids=() failed=0
+    mkdir -p "$dir"
+    for mode in func shift; do
+        for corner in FF SS TT; do
+            ECO_TIME_LIBS="$(cat "$objects/liberty/$corner.list")" ECO_TIME_ODB="$odb" ECO_TIME_SPEF="$spef" \
+                ECO_TIME_SDC="$root/constraints/$mode.sdc" ECO_TIME_OUT="$dir/${mode}_$corner.tsv" \
+                openroad -no_init -exit -threads 1 "$root/flow/scripts/eco_time.tcl" \
+                >"$dir/${mode}_$corner.log" 2>&1 &
+            pids+=($!)
+        done
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || failed=1
+    done
+    if [ $failed = 1 ]; then
+        echo "eco: FAIL a timing session stopped, see $dir/*.log"
+        exit 1
+    fi
+    python3 "$root/scripts/eco_summary.py" "$dir"
+}
+
+# Time the base as sign-off does
+echo "eco: timing the base at FF, SS and TT in func and shift"
+repairs=$(time_all "$base/6_final.odb" "$base/6_final.spef" "$results/timing_before" | tee /dev/stderr \
+    | sed -n 's/^eco: repair //p')
+if [ "$repairs" = "none" ]; then
+    for name in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds 6_final.v 6_final.def; do
+        cp -p "$base/$name" "$results/"
+    done
+    echo "eco: nothing to repair, the base is passed through unchanged"
+    echo "eco: results in $results"
+    exit 0
+fi
+echo "eco: repairing $repairs"
 
 # Run the ECO, again for each pin that loses its access
 # DRT-1231 names a pin of an unchanged net. Its wire is taken off as well
@@ -36,10 +103,12 @@ fi
 for attempt in 1 2 3; do
     echo "eco: attempt $attempt"
     if flow eco run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
-        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN"; then
+        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" \
+        ECO_REPAIRS="$repairs"; then
         break
     fi
-    found=$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$logs/6_0_eco_$attempt.log")
+    found=$(cat "$logs/6_0_eco_$attempt.log" "$logs/6_0_eco_route.log" 2>/dev/null \
+        | sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p')
     if [ -z "$found" ] || [ "$attempt" = 3 ]; then
         echo "eco: FAIL attempt $attempt, see $logs/6_0_eco_$attempt.log"
         exit 1
@@ -57,4 +126,14 @@ for name in odb gds spef sdc v; do
         exit 1
     fi
 done
+
+# Time the result as sign-off does
+echo "eco: timing the result at FF, SS and TT in func and shift"
+left=$(time_all "$results/6_final.odb" "$results/6_final.spef" "$results/timing_after" | tee /dev/stderr \
+    | sed -n 's/^eco: repair //p')
+python3 "$root/scripts/eco_summary.py" --before "$results/timing_before" "$results/timing_after"
+if [ "$left" != "none" ]; then
+    echo "eco: FAIL the result still needs $left"
+    exit 1
+fi
 echo "eco: results in $results"

@@ -16,21 +16,22 @@ foreach name {6_final.odb 6_final.sdc 6_final.spef} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists FASTROUTE_TCL
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Constrain the built tree
-# The SDC is read before the parasitics, since a later read times the
-# loads wrongly until the SPEF is read again.
+# The SPEF is read ahead of the SDC, as sign-off reads it, because the port
+# budgets refer to the clock pin nearest the mean clock arrival, which the
+# SDC picks as it is read. The SDC's loads then need the SPEF read again.
+# The flow's written SDC is not read, since it would give each port a
+# second budget from another pin.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+}
 set ::clock_tree_built 1
 source $::env(XTC_SDC)
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
 }
@@ -139,13 +140,16 @@ proc net_wires {block} {
 # Report before
 set before [measure]
 set markers_before [router_markers $block]
-set repair_slew [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
-set repair_setup 0
-set repair_hold 0
-foreach corner $::env(CORNERS) {
-    if {[dict get $before "$corner setup"] < 0} { set repair_setup 1 }
-    if {[dict get $before "$corner hold"] < 0} { set repair_hold 1 }
-}
+
+# Take the repairs from the driver
+# The driver times the base at every corner and mode in sessions of their
+# own, as sign-off does, and names the repairs that those sessions need.
+# This session has the flow's two corners and mode func alone.
+set repairs [split $::env(ECO_REPAIRS) ,]
+set repair_slew [expr {"slew" in $repairs}]
+set repair_setup [expr {"setup" in $repairs}]
+set repair_hold [expr {"hold" in $repairs}]
+puts "eco: repairs named by the driver: [join $repairs {, }]"
 puts [format "eco: before, router markers %d, slew %d, capacitance %d, fanout %d violations" \
     $markers_before [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]]
 free_test_inputs
@@ -308,10 +312,57 @@ if {[llength $changed_nets]} {
     }
     puts "eco: $guided of [dict size $changed] nets to route have guides"
 
-    # Route the changed nets
-    detailed_route -output_drc $reports/6_0_eco_drc.rpt -output_maze $results/6_0_eco_maze.log \
-        -verbose 1
-    set markers_after [detailed_route_num_drvs]
+    # Route the changed nets around held wiring
+    # The router runs in a session of its own on the patched DEF, where
+    # every unchanged net is special and so fixed (eco_route.tcl). Run in
+    # this session, the router rewrote the wires of about 170 unchanged
+    # clock nets (runs/reva_eco_2.rst), and one attempt left nets open.
+    set objects $::env(OBJECTS_DIR)
+    set route_nets $objects/6_0_eco_nets.txt
+    set handle [open $route_nets w]
+    puts $handle [join [dict keys $changed] "\n"]
+    close $handle
+    write_guides $objects/6_0_eco.guide
+    write_def $objects/6_0_eco_patched.def
+    set route_out $objects/6_0_eco_routed.odb
+    file delete -force $route_out $route_out.txt
+    set ::env(ECO_ROUTE_DEF) $objects/6_0_eco_patched.def
+    set ::env(ECO_ROUTE_GUIDES) $objects/6_0_eco.guide
+    set ::env(ECO_ROUTE_NETS) $route_nets
+    set ::env(ECO_ROUTE_OUT) $route_out
+    set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
+    set route_log $::env(LOG_DIR)/6_0_eco_route.log
+    puts "eco: routing [dict size $changed] nets around held wiring, log in $route_log"
+    if {[catch {exec openroad -no_init -exit -threads $::env(NUM_CORES) \
+            [file dirname [info script]]/eco_route.tcl >$route_log 2>@1} message]} {
+        puts "eco: the routing session ended with: [string range $message 0 200]"
+    }
+    if {![file exists $route_out.txt]} {
+        utl::error FLW 967 "eco: the routing session wrote no result, see $route_log"
+    }
+    set handle [open $route_out.txt]
+    set route_result [dict create {*}[read $handle]]
+    close $handle
+    set markers_after [dict get $route_result markers]
+
+    # Copy the routed wires back
+    # The copy keeps via numbers, so both blocks must list the same vias.
+    set scratch [odb::dbDatabase_create]
+    odb::read_db $scratch $route_out
+    set scratch_block [[$scratch getChip] getBlock]
+    set main_vias [lmap via [$block getVias] { $via getName }]
+    set scratch_vias [lmap via [$scratch_block getVias] { $via getName }]
+    if {$main_vias ne $scratch_vias} {
+        utl::error FLW 968 "eco: the routing session added vias, [llength $main_vias] against [llength $scratch_vias]"
+    }
+    foreach name [dict keys $changed] {
+        set source [[$scratch_block findNet $name] getWire]
+        if {$source eq "NULL"} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        [odb::dbWire_create $net] append $source
+    }
+    odb::dbDatabase_destroy $scratch
 
     # Find the rerouted nets
     set wires_after [net_wires $block]
