@@ -193,10 +193,11 @@ signoff:
 	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
 	wait $$reva || status=1; \
 	wait $$revb || status=1; \
-	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:|eco-timing:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
+	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:|eco-timing:|MINIMUM RESET GATES).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
 		build/logs/signoff-reva.log build/logs/signoff-revb.log; \
 	tests/fourstate/run.sh || status=1; \
 	tests/fourstate/run_minimum.sh || status=1; \
+	tests/idle/run_idle_gates.sh || status=1; \
 	exit $$status
 
 signoff-reva:
@@ -212,6 +213,8 @@ signoff-reva:
 	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
 	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/reva_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
+	BUILD_DIR=build/gates/reva_minimum_reset FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run_minimum_gates.sh $$final/6_final.v || status=1; \
 	signoff run signoff/xtc_reva.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
 	scripts/check_eco_timing.sh $$final build/signoff/xtc_reva || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_reva || status=1; \
@@ -236,6 +239,8 @@ signoff-revb:
 	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
 	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/revb_final FLOW_HOME=$(FLOW_HOME) \
 		tests/scan/run.sh final || status=1; \
+	BUILD_DIR=build/gates/revb_minimum_reset FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run_minimum_gates.sh $$final/6_final.v || status=1; \
 	signoff run signoff/xtc_revb.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
 	scripts/check_eco_timing.sh $$final build/signoff/xtc_revb || status=1; \
 	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_revb || status=1; \

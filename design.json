@@ -65,7 +65,9 @@
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=6",
       "+test=reset_sweep +seed=7",
-      "+test=reset_sweep +seed=8"
+      "+test=reset_sweep +seed=8",
+      "+test=reset_overlap +seed=9",
+      "+test=reset_overlap +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

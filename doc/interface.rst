@@ -283,7 +283,8 @@ Core reset (rst_core_n)
 - The APB side sees the core reset within four pclk cycles of its
   assertion, and until four pclk cycles after the core leaves reset. In that
   time every access completes with PSLVERR without reaching the core (two
-  wait states), and returns 0. An access that is waiting for the core when
+  wait states, one more right after an APB reset as described below), and
+  returns 0. An access that is waiting for the core when
   the reset arrives may or may not take effect, and completes with PSLVERR.
 
 APB reset (presetn)
@@ -296,6 +297,11 @@ APB reset (presetn)
 - After the reset, the APB side waits until the core side has finished any
   access in flight before it passes the next access on, so that access only
   gets more wait states.
+- The APB side leaves its reset on the second pclk edge after presetn rises.
+  An access whose setup phase falls on the first of those edges is therefore
+  taken one edge late and has one more wait state than the same access
+  started later. Inside a core reset such an access completes with PSLVERR
+  after three wait states instead of two.
 
 Both resets
 ~~~~~~~~~~~

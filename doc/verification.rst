@@ -25,12 +25,20 @@ test=framing               in_last early, at beat 0 and late, ERROR.FRAME, disca
 test=registers             reset values, PSLVERR cases, all 128 kernel words, core reset
                            while idle
 test=stalls +seed=3        ingress gaps and pk_ready stalls
-test=core_reset +seed=5    core reset in mid-ingress, mid-pass and mid-peak-stream, APB
-                           accesses during and in flight at the reset
+test=core_reset +seed=5    core reset in mid-ingress, mid-pass and mid-peak-stream (with
+                           the peak queue full), APB accesses during and in flight at the
+                           reset, beat 0 of the next tile and pk_ready held high from
+                           inside the reset
 test=apb_reset +seed=6     APB reset in mid-access and mid-traffic
 test=reset_sweep +seed=7   minimum-length resets, alone and together, over every cycle of
                            an APB transfer between the clocks
 test=reset_sweep +seed=8   the same sweep at another phase of pclk
+test=reset_overlap +seed=9 core and APB resets that overlap without being given together,
+                           either first, staggered and nested, in mid-ingress, mid-pass
+                           and mid-peak-stream, with accesses from the first pclk cycle
+                           after each APB reset
+test=reset_overlap +seed=10
+                           the same rounds at another phase of pclk
 =========================  ==============================================================
 
 An assertion in every run checks that no port completes a transfer while
@@ -45,17 +53,27 @@ outputs are known after them. ``tests/fourstate/run_minimum.sh`` holds both
 resets for exactly the minimum length from an all-X start, starts an APB
 access in the first pclk cycle after the release, and reads every register
 and the kernel holding register against their reset values.
-``tests/scan/run.sh`` flushes the eight scan chains of a placed or routed
-netlist, and ``model/test_model.py`` checks the model itself.
+``tests/fourstate/run_minimum_gates.sh`` runs the same minimum-length check
+on a final netlist in Verilator, with every flop, clock-gate latch and SRAM
+word starting from a random value (seeds 1 to 4), since the kit's cell
+models cannot be seeded in Icarus. ``tests/idle/run_idle_gates.sh`` watches
+the processing clock inside the block over four idle windows of 2,000
+cycles (RUN set with no tile, after a discarded tile, after a kernel read,
+and RUN clear) and fails on any edge of it or any SRAM enable. It reaches
+inside the block, which sign-off's bench may not, so it stands outside
+sign-off. ``tests/scan/run.sh`` flushes the eight scan chains of a placed
+or routed netlist, and ``model/test_model.py`` checks the model itself.
 
 ==============================  ======================  ===============================
 Test                            CI step                 Sign-off (``make signoff``)
 ==============================  ======================  ===============================
-nine bench runs, RTL            signoff_function        bench, coverage, mutants
-nine bench runs, netlists       none                    gatesim
+11 bench runs, RTL              signoff_function        bench, coverage, mutants
+11 bench runs, netlists         none                    gatesim
 tests/unit/run_apb_regs.sh      unit_apb_regs           none
 tests/fourstate/run.sh          fourstate               after both revisions
 tests/fourstate/run_minimum.sh  fourstate_minimum       after both revisions
+run_minimum_gates.sh            none                    on each final netlist
+tests/idle/run_idle_gates.sh    idle_gates              after both revisions
 tests/scan/run.sh               none                    on each routed database
 model/test_model.py             model                   none
 ==============================  ======================  ===============================
@@ -102,9 +120,16 @@ covers it. A row marked missing has no test.
      - fourstate_minimum
    * - ingress beat offered in the first clk_core cycle after a core
        reset
-     - missing. Every run drops in_valid when a core reset is asserted,
-       and in_ready is read only after several APB accesses.
-     - none
+     - test=core_reset (beat 0 held from inside a mid-peak-stream reset.
+       in_ready must be low in the first cycle and until RUN is set, then
+       the tile takes exactly 4,096 beats and every peak matches);
+       test=reset_overlap, after each round
+     - signoff_function, gatesim
+   * - pk_ready high from the first clk_core cycle after a core reset
+     - test=core_reset (reset with the peak queue full) and
+       test=reset_overlap. No pk_valid may appear until the next tile's
+       last beat is accepted.
+     - signoff_function, gatesim
    * - rst_core_n alone at its minimum length
      - test=reset_sweep (4 clk_core cycles at every clk_core cycle of a
        transfer); test=core_reset (mid-pass)
@@ -124,10 +149,9 @@ covers it. A row marked missing has no test.
        all X
      - gatesim for the bench runs, fourstate for the four-state check
    * - minimum-length reset from a random start on a netlist
-     - missing. The gate-level runs start with the 10-cycle start-up
-       reset, and the minimum-length check from all X runs on the RTL
-       only.
-     - none
+     - tests/fourstate/run_minimum_gates.sh on the final netlist, seeds 1
+       to 4 for every flop, latch and SRAM word
+     - make signoff, on each revision
    * - each reset at every cycle of a transfer between the clocks
      - test=reset_sweep, with rst_core_n alone at each clk_core cycle
        of an APB register access, and presetn alone and both together at
@@ -137,8 +161,21 @@ covers it. A row marked missing has no test.
      - test=registers
      - signoff_function, gatesim
    * - core and APB resets that overlap without being given together
-     - missing
-     - none
+     - test=reset_overlap +seed=9 and +seed=10, with either reset first,
+       staggered and nested, in mid-ingress, mid-pass and mid-peak-stream
+     - signoff_function, gatesim
+
+The first runs of test=reset_overlap failed on the frozen RTL. An access
+whose setup phase fell on the first pclk edge after presetn rose, inside a
+core reset, completed with PSLVERR and 0 after three wait states, where the
+specification then gave two without exception. Over seeds 1 to 24 this was
+the only error (two per seed). The APB side leaves its reset through the
+two-stage synchronizer on the second edge after presetn rises, so it cannot
+take that access before the third edge, and no design that keeps the
+synchronizer gives two wait states there. The interface specification now
+states the extra wait state (Resets, APB reset), and the check expects
+three wait states for exactly that access and two for every other. Seeds 1
+to 16 pass with it.
 
 Results
 -------
@@ -183,8 +220,11 @@ it, and they stand as survivors.
        all 16 x 256 bank words before pass 1 reads any of them.
    * - Ingress term of the processing clock enable stuck at 1
        (mutant 4)
-     - The processing clock keeps running while idle. Only idle power
-       changes, which a bench cannot see at the ports.
+     - The processing clock keeps running while idle, which the bench
+       cannot see at the ports. ``tests/idle/run_idle_gates.sh`` watches
+       the gated clock inside the block and catches it (2,000 edges in each
+       2,000-cycle idle window, with the mutant applied by hand to a copy
+       of the RTL), but it runs outside sign-off.
    * - u_apb.u_core_flag_sync.stage2 without reset (mutant 11)
      - The slave sees a core reset on the third pclk edge instead of the
        second, within the four-cycle bound of the specification. The

@@ -19,7 +19,7 @@ flow_jobs=$((cores - side_jobs - function_jobs > 0 ? cores - side_jobs - functio
 echo "ci: $cores cores, $function_jobs for the function run, $flow_jobs for revision A," \
     "$side_jobs for the tests and revision B"
 
-steps=(model vectors unit_apb_regs fourstate fourstate_minimum signoff_function flow_reva_floorplan flow_reva flow_revb)
+steps=(model vectors unit_apb_regs fourstate fourstate_minimum idle_gates signoff_function flow_reva_floorplan flow_reva flow_revb)
 
 # Run one named step and record its verdict
 step() {
@@ -84,6 +84,7 @@ step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench
     step unit_apb_regs tests/unit/run_apb_regs.sh
     step fourstate tests/fourstate/run.sh
     step fourstate_minimum tests/fourstate/run_minimum.sh
+    step idle_gates tests/idle/run_idle_gates.sh
     step vectors vectors_current
 } &
 wait

@@ -238,6 +238,7 @@ module xtc_tb;
   longint tile_cycles_max = 0;
   real last_peak_ns = 0.0;
   int ready_deadline = 0;
+  bit peak_watch = 1'b0;
 
   always @(core_sample) begin
     if (checks_on && rst_core_n === 1'b1) begin
@@ -250,6 +251,9 @@ module xtc_tb;
         if (pk_data[31:23] !== 9'd0 || pk_data[55] !== 1'b0) fail($sformatf("reserved bits set in peak beat %h", pk_data));
         if (expected_q.size() == 0) fail($sformatf("peak beat %h valid with no tile in process", pk_data));
       end
+      if (peak_watch && awaiting_output) peak_watch = 1'b0;
+      if (peak_watch && pk_valid === 1'b1) fail($sformatf("peak beat %h offered after a core reset before a tile has ended", pk_data));
+      if (peak_watch && pk_ready !== 1'b1) fail("pk_ready low while the peak stream is watched after a core reset");
       if (pk_valid === 1'b1 && pk_ready && expected_q.size() != 0) begin
         logic [63:0] expected;
         expected = expected_q.pop_front();
@@ -354,6 +358,15 @@ module xtc_tb;
   // APB master
   int apb_waits = 0;
   bit apb_aborted = 1'b0;
+  real access_start_ns = 0.0;
+  int access_start_edges = 0;
+
+  // Count pclk edges since the APB reset ended
+  // An access set up on the first edge is taken one edge late, when the
+  // APB side's synchronized reset ends, and so has one more wait state.
+  int apb_edges_since_reset = 0;
+  always @(negedge presetn) apb_edges_since_reset = 0;
+  always @(posedge pclk) if (presetn === 1'b1 && apb_edges_since_reset < 1000) apb_edges_since_reset++;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit error);
@@ -362,6 +375,8 @@ module xtc_tb;
     error = 1'b0;
     @(negedge pclk);
     apb_psel = 1'b1;
+    access_start_ns = $realtime;
+    access_start_edges = apb_edges_since_reset;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -475,6 +490,39 @@ module xtc_tb;
     presetn = 1'b0;
     #(length_ns);
     presetn = 1'b1;
+  endtask
+
+  // offer beat 0 of a tile while the core is in reset
+  // The aborted driver drops in_valid within two cycles, so the new one starts after three.
+  int beats_at_offer = 0;
+
+  task automatic offer_tile_in_reset();
+    stall_percent = 0;
+    pk_ready = 1'b1;
+    repeat (3) @(posedge clk_core);
+    ingress_abort = 1'b0;
+    beats_at_offer = beats_accepted;
+    fork
+      play_tile(0);
+    join_none
+  endtask
+
+  task automatic wait_tile_in(int cycles);
+    int waited = 0;
+    while (!awaiting_output && waited < cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!awaiting_output) fail($sformatf("no good tile ended within %0d cycles, %0d beats accepted", cycles, beats_accepted - beats_at_offer));
+  endtask
+
+  // release the core reset between a falling edge and the next sample
+  task automatic release_core_with_beat_offered();
+    rst_core_n = 1'b1;
+    peak_watch = 1'b1;
+    @(core_sample);
+    if (in_valid !== 1'b1) fail("beat 0 not offered in the first cycle after the core reset");
+    if (in_ready !== 1'b0) fail("in_ready high in the first cycle after a core reset, with RUN cleared");
   endtask
 
   // wait for the core side to take accesses again after a core reset
@@ -884,21 +932,35 @@ module xtc_tb;
     join
     reprogram_after_interrupted_write(32'h1234);
 
-    // mid-peak-stream
-    $display("core reset in mid-peak-stream");
+    // mid-peak-stream, with the peak queue full
+    $display("core reset in mid-peak-stream with the peak queue full");
     stall_percent = 30;
     play_tile(0);
     wait (peak_beats >= 40);
-    #(0.6 * period_ns);
-    core_reset(10 * period_ns);
-    stall_percent = 0;
+    stall_percent = 100;
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_core);
+    #(0.1 * period_ns);
+    if (pk_valid !== 1'b1) fail("peak stream not stalled when the core reset was asserted");
+    rst_core_n = 1'b0;
+    core_reset_taken();
+
+    // first cycle after the reset
+    $display("beat 0 offered and pk_ready high from the first cycle after the core reset");
+    offer_tile_in_reset();
+    repeat (6) @(negedge clk_core);
+    #(0.3 * period_ns);
+    release_core_with_beat_offered();
     reprogram_after_core_reset();
 
     // good tile
     $display("full tile after the core resets");
-    play_tile(0);
+    wait_tile_in(20000);
     wait_output(60000);
+    if (beats_accepted - beats_at_offer != BEATS)
+      fail($sformatf("%0d beats accepted for the tile offered in reset, expected %0d", beats_accepted - beats_at_offer, BEATS));
     read_reg(TILES, 32'h1, 1'b0);
+    read_reg(ERROR, 32'h0, 1'b0);
     if (tiles_done != 1) fail($sformatf("%0d tiles done, expected 1", tiles_done));
   endtask
 
@@ -973,6 +1035,186 @@ module xtc_tb;
     wait_output(60000);
     read_reg(TILES, 32'h1, 1'b0);
     read_reg(STATUS, 32'h0, 1'b0);
+  endtask
+
+  // overlapping resets
+  bit overlap_active = 1'b0;
+  real core_low_since = 0.0;
+  int overlap_checked = 0;
+
+  always @(negedge rst_core_n) core_low_since = $realtime;
+
+
+  // Every access that starts at least 4 pclk cycles into a core reset and ends
+  // before its release must be refused without reaching the core, even the first
+  // one after an APB reset. A read that the core takes after the reset must see
+  // CTRL cleared and the kernel store kept.
+  task automatic overlap_accesses(bit core_first);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit error;
+    bit core_down;
+    bit after_reset;
+    int expected_waits;
+    for (int count = 0; overlap_active; count++) begin
+      if (presetn !== 1'b1) wait (presetn === 1'b1);
+      case (count % 3)
+        0: apb_access(1'b1, ERROR, 32'h1, rdata, error);
+        1: apb_access(1'b0, CTRL, 32'h0, rdata, error);
+        default: apb_access(1'b0, KERNEL + 8 * (count % 64), 32'h0, rdata, error);
+      endcase
+      if (apb_aborted) continue;
+      expected_waits = access_start_edges == 0 ? 3 : 2;
+      core_down = rst_core_n === 1'b0 && access_start_ns >= core_low_since + 40.0;
+      after_reset = rst_core_n === 1'b1 && access_start_ns >= core_low_since + 40.0;
+      expected = count % 3 == 1 ? 32'h0 : case_kernel_half(count % 64, 1'b0);
+
+      // in flight at the core reset
+      if (count == 0 && core_first && error !== 1'b1)
+        fail("access in flight at the core reset completed without PSLVERR");
+
+      // refused inside the core reset
+      if (core_down) begin
+        overlap_checked++;
+        if (error !== 1'b1 || rdata !== 32'h0 || apb_waits != expected_waits)
+          fail($sformatf("access started at %0.3f ns in a core reset: pslverr %0d, data %08h, %0d wait states, expected 1, 0 and %0d",
+                         access_start_ns, error, rdata, apb_waits, expected_waits));
+      end
+
+      // taken after the core reset
+      if (after_reset && count % 3 != 0 && !error && rdata !== expected)
+        fail($sformatf("read %03h after overlapping resets: got %08h, expected %08h", apb_paddr, rdata, expected));
+    end
+  endtask
+
+  // assert one reset, then the other, and release them staggered or nested
+  task automatic overlap_resets(bit core_first, bit nested);
+    bit core_last = core_first == nested;
+    real lead_ns = core_first ? 100.0 + $urandom_range(100) : 5.0 + $urandom_range(100);
+    real overlap_ns = 60.0 + $urandom_range(60);
+    real tail_ns = core_last ? 60.0 + $urandom_range(140) : 5.0 + $urandom_range(60);
+    $display("  %s reset first, lead %0.0f ns, overlap %0.0f ns, tail %0.0f ns, %s",
+             core_first ? "core" : "APB", lead_ns, overlap_ns, tail_ns, nested ? "nested" : "staggered");
+    overlap_active = 1'b1;
+    fork
+      overlap_accesses(core_first);
+      begin
+        @(posedge apb_penable);
+        #(1.0 + $urandom_range(80) * 0.1);
+        if (core_first) begin
+          rst_core_n = 1'b0;
+          core_reset_taken();
+        end else begin
+          presetn = 1'b0;
+        end
+        #(lead_ns);
+        if (core_first) begin
+          presetn = 1'b0;
+        end else begin
+          rst_core_n = 1'b0;
+          core_reset_taken();
+        end
+        offer_tile_in_reset();
+        #(overlap_ns);
+
+        // release the first of the two, then the other
+        if (core_last) release_apb();
+        else release_core();
+        #(tail_ns);
+        if (core_last) release_core();
+        else release_apb();
+        repeat (8) @(posedge pclk);
+        overlap_active = 1'b0;
+      end
+    join
+  endtask
+
+  // release presetn just before a falling edge of pclk, so the next access
+  // starts in the first pclk cycle
+  task automatic release_apb();
+    @(posedge pclk);
+    #4.7;
+    presetn = 1'b1;
+  endtask
+
+  task automatic release_core();
+    @(negedge clk_core);
+    #(0.3 * period_ns);
+    release_core_with_beat_offered();
+  endtask
+
+  // check the core registers after a round, then let the offered tile run
+  task automatic overlap_recover();
+    logic [31:0] rdata;
+    bit error;
+    wait_core_access();
+    read_reg(CTRL, 32'h0, 1'b0);
+    read_reg(STATUS, 32'h0, 1'b0);
+    read_reg(RATIO, RATIO_RESET, 1'b0);
+    read_reg(SCALE, SCALE_RESET, 1'b0);
+    read_reg(TILES, 32'h0, 1'b0);
+    read_value(ERROR, rdata, error);
+    if (error || rdata > 1) fail($sformatf("ERROR after overlapping resets: %08h, pslverr %0d", rdata, error));
+    write_reg(ERROR, 32'h0, 1'b0);
+    write_reg(KERNEL + 8 * 127 + 4, 32'h0BADCAFE, 1'b0);
+    read_reg(KERNEL + 8 * 127, 32'h0, 1'b0);
+    hold_ready_low(50, "after overlapping resets, before RUN is set");
+    program_case(1'b0);
+    set_run(1'b1);
+  endtask
+
+  task automatic test_reset_overlap();
+    int target;
+    load_case("bright");
+    start_up();
+    program_case(1'b1);
+    set_run(1'b1);
+    fork
+      play_tile(0);
+    join_none
+
+    // core first, mid-ingress
+    $display("overlapping resets in mid-ingress");
+    target = 300 + $urandom_range(3000);
+    wait (beats_accepted >= target);
+    overlap_resets(1'b1, 1'b0);
+    overlap_recover();
+
+    // APB first, mid-pass
+    $display("overlapping resets in mid-pass");
+    wait_tile_in(20000);
+    repeat (1000 + $urandom_range(20000)) @(posedge clk_core);
+    overlap_resets(1'b0, 1'b0);
+    overlap_recover();
+
+    // core first, nested, peak queue full
+    $display("overlapping resets in mid-peak-stream with the peak queue full");
+    wait_tile_in(20000);
+    target = $urandom_range(100);
+    wait (peak_beats >= target);
+    stall_percent = 100;
+    repeat (20) @(posedge clk_core);
+    overlap_resets(1'b1, 1'b1);
+    overlap_recover();
+
+    // APB first, nested, mid-ingress
+    $display("overlapping resets in mid-ingress, core reset inside the APB reset");
+    target = beats_at_offer + 100 + $urandom_range(3000);
+    wait (beats_accepted >= target);
+    overlap_resets(1'b0, 1'b1);
+    overlap_recover();
+
+    // good tile
+    $display("full tile after the overlapping resets");
+    wait_tile_in(20000);
+    wait_output(60000);
+    if (beats_accepted - beats_at_offer != BEATS)
+      fail($sformatf("%0d beats accepted for the tile offered in reset, expected %0d", beats_accepted - beats_at_offer, BEATS));
+    read_reg(TILES, 32'h1, 1'b0);
+    read_reg(ERROR, 32'h0, 1'b0);
+    if (tiles_done != 1) fail($sformatf("%0d tiles done, expected 1", tiles_done));
+    $display("%0d accesses checked inside a core reset", overlap_checked);
+    if (overlap_checked < 4) fail($sformatf("only %0d accesses fell inside a core reset", overlap_checked));
   endtask
 
   // minimum-length resets swept over an APB transfer
@@ -1115,6 +1357,7 @@ module xtc_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
+      "reset_overlap": test_reset_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk_core);
