@@ -33,7 +33,7 @@ cp "$base/1_2_yosys.v" "$results/"
 # The clock gates' (ICG) clock arc is read without its "when" condition, as
 # sign-off's timing reads it. With the condition, shift mode picked other
 # clock pins for the port budgets and timed apb_pready 38 ps apart from
-# sign-off (runs/release_1_0_1.rst).
+# sign-off (runs/reva_eco_2.rst).
 extra=$(flow_value ADDITIONAL_LIBS)
 for corner in FF SS TT; do
     case $corner in FF) key=BC ;; SS) key=WC ;; TT) key=TC ;; esac
@@ -95,26 +95,37 @@ echo "eco: repairing $repairs"
 # DRT-1231 names a pin of an unchanged net. Its wire is taken off as well
 # in the next attempt, as the next attempt starts from the base again.
 # ECO_ACCESS_PINS can give the pins of an earlier stop up front.
+# A held net in a rule fault next to a changed net is freed the same way.
 pins=$results/6_0_eco_access_pins.txt
+free=$results/6_0_eco_free_nets.txt
 : >"$pins"
+: >"$free"
 if [ -n "${ECO_ACCESS_PINS:-}" ]; then
     cp "$ECO_ACCESS_PINS" "$pins"
 fi
 for attempt in 1 2 3; do
     echo "eco: attempt $attempt"
     if flow eco run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
-        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" \
-        ECO_REPAIRS="$repairs"; then
+        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_FREE_NETS="$free" \
+        ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" ECO_REPAIRS="$repairs"; then
         break
     fi
     found=$(cat "$logs/6_0_eco_$attempt.log" "$logs/6_0_eco_route.log" 2>/dev/null \
         | sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p')
-    if [ -z "$found" ] || [ "$attempt" = 3 ]; then
+    faulty=$(sed -n 's/^eco: held net \([^ ]*\) breaks a rule next to a changed net$/\1/p' \
+        "$logs/6_0_eco_$attempt.log")
+    if { [ -z "$found" ] && [ -z "$faulty" ]; } || [ "$attempt" = 3 ]; then
         echo "eco: FAIL attempt $attempt, see $logs/6_0_eco_$attempt.log"
         exit 1
     fi
-    echo "eco: $found has no access point, its net is rerouted too"
-    echo "$found" >>"$pins"
+    if [ -n "$found" ]; then
+        echo "eco: $found has no access point, its net is rerouted too"
+        echo "$found" >>"$pins"
+    fi
+    if [ -n "$faulty" ]; then
+        echo "eco: $(echo "$faulty" | wc -l) held nets break rules next to changed nets, they are rerouted too"
+        echo "$faulty" >>"$free"
+    fi
 done
 
 # Report, extract and stream with the flow's own steps

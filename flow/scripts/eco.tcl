@@ -284,6 +284,21 @@ if {[llength $changed_nets] && [info exists ::env(ECO_ACCESS_PINS)] && [file exi
     close $handle
 }
 
+# Free the nets of an earlier attempt's faults
+if {[llength $changed_nets] && [info exists ::env(ECO_FREE_NETS)] && [file exists $::env(ECO_FREE_NETS)]} {
+    set handle [open $::env(ECO_FREE_NETS)]
+    foreach name [split [read $handle] "\n"] {
+        set name [string trim $name]
+        if {$name eq "" || [dict exists $changed $name] || $name in $access_nets} continue
+        if {[$block findNet $name] eq "NULL"} {
+            utl::error FLW 970 "eco: no net $name to free"
+        }
+        lappend access_nets $name
+        puts "eco: net $name freed after a fault"
+    }
+    close $handle
+}
+
 set rerouted {}
 set markers_after $markers_before
 if {[llength $changed_nets]} {
@@ -364,6 +379,56 @@ if {[llength $changed_nets]} {
     }
     odb::dbDatabase_destroy $scratch
 
+    # Check the changed nets against their held neighbours
+    # The router checked the changed nets against special wiring, which it
+    # holds to fewer rules (run reva_eco_2 left one corner-spacing fault to
+    # sign-off). The spliced design is checked again over the changed nets'
+    # guides with every net ordinary. A held net in a fault with a changed
+    # one is named, and the driver frees it in the next attempt.
+    set box {}
+    set handle [open $objects/6_0_eco.guide]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+) \S+$} $line -> x1 y1 x2 y2]} continue
+        if {![llength $box]} {
+            set box [list $x1 $y1 $x2 $y2]
+        } else {
+            lassign $box left bottom right top
+            set box [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] \
+                [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
+        }
+    }
+    close $handle
+    drt::check_drc -box $box -output_file $reports/6_0_eco_check.rpt -marker_name ECO_CHECK
+    set freed {}
+    set faults 0
+    set handle [open $reports/6_0_eco_check.rpt]
+    set kind ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> kind]} continue
+        if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        # Split by hand, since a list read would drop the escapes of bus names
+        set names {}
+        foreach word [split [string trim $sources] " "] {
+            if {[string match net:* $word]} { lappend names [string range $word 4 end] }
+        }
+        set touched [lmap name $names { if {![dict exists $changed $name]} continue; set name }]
+        if {![llength $touched]} continue
+        incr faults
+        puts "eco: fault $kind between [join $names { and }]"
+        foreach name $names {
+            if {![dict exists $changed $name] && $name ni $freed} {
+                lappend freed $name
+                puts "eco: held net $name breaks a rule next to a changed net"
+            }
+        }
+    }
+    close $handle
+    puts "eco: $faults faults on changed nets in the check over $box"
+    set markers_after [expr {$markers_after + $faults}]
+    if {[llength $freed]} {
+        utl::error FLW 969 "eco: [llength $freed] held nets break rules next to changed nets"
+    }
+
     # Find the rerouted nets
     set wires_after [net_wires $block]
     dict for {name data} $wires_after {
@@ -423,7 +488,7 @@ foreach row $rows {
 }
 set limit [expr {[llength $changed_nets] + [llength $access_nets] + $reroute_margin}]
 puts [format "eco: %d cells added, %d resized, %d removed" [llength $added] [llength $resized] [llength $removed]]
-puts [format "eco: %d nets changed, %d freed for pin access, %d rerouted, at most %d allowed" \
+puts [format "eco: %d nets changed, %d freed for pin access or rule faults, %d rerouted, at most %d allowed" \
     [llength $changed_nets] [llength $access_nets] [llength $rerouted] $limit]
 if {![llength $changed_nets]} {
     puts "eco: no net changed, the design is the base one"

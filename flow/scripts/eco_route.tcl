@@ -1,16 +1,12 @@
-# Route the ECO's changed nets around held wiring
+# Routing of the ECO's changed nets around held wiring
 #
-# In the ECO session the detailed router rewrote the wires of about 170
-# unchanged clock nets whatever their guides or trunk rule. Here it runs in a session of
-# its own, read from the patched DEF as the sign-off tool's closing guide
-# advises (section ECOs), where every unchanged net is made special with
-# its routed shapes as special wires. The router then sees them as fixed
-# shapes and routes only the changed nets. The ECO session copies their
-# wires back from ECO_ROUTE_OUT.
-#
-# Environment: ECO_ROUTE_DEF, ECO_ROUTE_GUIDES, ECO_ROUTE_NETS (one changed
-# net per line), ECO_ROUTE_OUT (the routed database), ECO_ROUTE_THREADS,
-# and the flow's TECH_LEF, SC_LEF and ADDITIONAL_LEFS.
+# In the ECO session the detailed router rewrote the wires of all 172
+# unchanged clock nets with the trunk rule, whatever their guides. Here it
+# runs in a session of its own, read from the patched DEF as the sign-off
+# tool's closing guide advises (section ECOs), where every unchanged net is
+# made special with its routed shapes as special wires. The router then
+# sees them as fixed shapes and routes only the changed nets, whose wires
+# the ECO session copies back.
 
 set started [clock seconds]
 read_lef $::env(TECH_LEF)

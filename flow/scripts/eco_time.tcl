@@ -1,21 +1,11 @@
-# Time one corner and one mode of a routed database, in a session of its own
+# Timing of one corner and mode
 #
-# The post-route ECO stage decides what to repair from these figures, so
-# they are taken as the block is timed at sign-off: one corner's Liberty
-# files alone, the routed SPEF read first, then the mode's SDC sourced once
-# for the built tree. Several corners in one session, or the SDC sourced
-# ahead of the SPEF, move the clock pin that the port budgets refer to and
-# changed the worst hold slack by 8 ps (runs/release_1_0_1.rst).
-#
-# Environment: ECO_TIME_LIBS (Liberty files), ECO_TIME_ODB, ECO_TIME_SPEF,
-# ECO_TIME_SDC, ECO_TIME_OUT (the table written), ECO_TIME_COUNT (worst
-# endpoints listed per check, default 20). Each line of the table holds
-# fields separated by tabs:
-#   worst  setup|hold  SLACK_PS
-#   end    setup|hold  SLACK_PS  ENDPOINT  STARTPOINT
-#   reference  CLOCK  PIN
-#   electrical  slew|capacitance|fanout  VIOLATIONS
-#   done
+# The ECO stage decides what to repair from these figures, so they are
+# taken as sign-off takes them: one corner's Liberty alone, the routed SPEF
+# read first, then the mode's SDC sourced once for the built tree. Several
+# corners in one session, or the SDC sourced ahead of the SPEF, move the
+# clock pin that the port budgets refer to, which changed the worst hold
+# slack by 8 ps (runs/reva_eco_2.rst).
 
 foreach name {ECO_TIME_LIBS ECO_TIME_ODB ECO_TIME_SPEF ECO_TIME_SDC ECO_TIME_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -26,6 +16,9 @@ foreach name {ECO_TIME_LIBS ECO_TIME_ODB ECO_TIME_SPEF ECO_TIME_SDC ECO_TIME_OUT
 set count [expr {[info exists ::env(ECO_TIME_COUNT)] ? $::env(ECO_TIME_COUNT) : 20}]
 set out [open $::env(ECO_TIME_OUT).part w]
 
+# Write one tab-separated line
+# Lines are worst, end, reference, electrical and a closing done, which the
+# readers require.
 proc emit {args} {
     puts $::out [join $args \t]
 }
