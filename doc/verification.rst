@@ -11,35 +11,34 @@ specification and the model, not from the RTL.
 Bench runs
 ----------
 
-=========================  ==============================================================
-Run                        What it covers
-=========================  ==============================================================
-test=workload              2,500 idle cycles, then two back-to-back tiles with four
-                           aggressors for every victim. It prints tile_cycles and the
-                           idle and load windows.
-test=directed              one group of four banks for a victim and all its aggressors,
-                           history cleared at word 0, ties, correction above 2^16, the
-                           v-1 and v-2 rules, writes refused during a tile, RUN cleared
-                           mid-tile, and the arithmetic stress tile
-test=framing               in_last early, at beat 0 and late, ERROR.FRAME, discard
-test=registers             reset values, PSLVERR cases, all 128 kernel words, core reset
-                           while idle
-test=stalls +seed=3        ingress gaps and pk_ready stalls
-test=core_reset +seed=5    core reset in mid-ingress, mid-pass and mid-peak-stream (with
-                           the peak queue full), APB accesses during and in flight at the
-                           reset, beat 0 of the next tile and pk_ready held high from
-                           inside the reset
-test=apb_reset +seed=6     APB reset in mid-access and mid-traffic
-test=reset_sweep +seed=7   minimum-length resets, alone and together, over every cycle of
-                           an APB transfer between the clocks
-test=reset_sweep +seed=8   the same sweep at another phase of pclk
-test=reset_overlap +seed=9 core and APB resets that overlap without being given together,
-                           either first, staggered and nested, in mid-ingress, mid-pass
-                           and mid-peak-stream, with accesses from the first pclk cycle
-                           after each APB reset
-test=reset_overlap +seed=10
-                           the same rounds at another phase of pclk
-=========================  ==============================================================
+============================  ==============================================================
+Run                           What it covers
+============================  ==============================================================
+test=workload                 2,500 idle cycles, then two back-to-back tiles with four
+                              aggressors for every victim. It prints tile_cycles and the
+                              idle and load windows.
+test=directed                 one group of four banks for a victim and all its aggressors,
+                              history cleared at word 0, ties, correction above 2^16, the
+                              v-1 and v-2 rules, writes refused during a tile, RUN cleared
+                              mid-tile, and the arithmetic stress tile
+test=framing                  in_last early, at beat 0 and late, ERROR.FRAME, discard
+test=registers                reset values, PSLVERR cases, all 128 kernel words, core reset
+                              while idle
+test=stalls +seed=3           ingress gaps and pk_ready stalls
+test=core_reset +seed=5       core reset in mid-ingress, mid-pass and mid-peak-stream (with
+                              the peak queue full), APB accesses during and in flight at the
+                              reset, beat 0 of the next tile and pk_ready held high from
+                              inside the reset
+test=apb_reset +seed=6        APB reset in mid-access and mid-traffic
+test=reset_sweep +seed=7      minimum-length resets, alone and together, over every cycle of
+                              an APB transfer between the clocks
+test=reset_sweep +seed=8      the same sweep at another phase of pclk
+test=reset_overlap +seed=9    core and APB resets that overlap without being given together,
+                              either first, staggered and nested, in mid-ingress, mid-pass
+                              and mid-peak-stream, with accesses from the first pclk cycle
+                              after each APB reset
+test=reset_overlap +seed=10   the same rounds at another phase of pclk
+============================  ==============================================================
 
 An assertion in every run checks that no port completes a transfer while
 its domain is in reset. The seed sets the phase of pclk against clk_core,
@@ -181,27 +180,32 @@ Results
 -------
 
 =================================  ============================  ============================
-Check                              reva_route_6                  revb_route_1
+Check                              release_1_0_1, revision A     release_1_0_1, revision B
 =================================  ============================  ============================
-bench, nine runs                   pass                          pass
+bench, 11 runs                     pass                          pass
 line coverage                      100% (570 of 570)             100% (570 of 570)
 branch coverage                    99.7% (338 of 339)            99.7% (338 of 339)
 mutants caught, all modules        27 of 30                      27 of 30
 mutants caught, control logic      19 of 20                      19 of 20
-gate level, 18 runs                pass                          pass
-equivalence, RTL match             pass, pass                    pass, pass
+gate level, 22 runs                pass                          pass
+equivalence, RTL match             pass                          pass
 scan flush, eight chains           pass                          pass
+minimum resets on the netlist      pass, seeds 1 to 4            pass, seeds 1 to 4
+four-state and idle-gate checks    pass (RTL, run once)          same RTL
 =================================  ============================  ============================
 
 Both revisions run the same RTL and bench, so the bench, coverage and
 mutant figures are the same, and both runs draw the same mutants. The
-netlist checks (gate level, equivalence and scan) are each revision's own.
+netlist checks (gate level, equivalence, scan and the minimum resets) are
+each revision's own. All figures are from the clean-checkout run of
+release 1.0.1 (commit 56473d6, runs/release_1_0_1.rst).
 
 Survivors and known weaknesses
 ------------------------------
 
-The four surviving mutants of runs reva_route_6 and revb_route_1 are listed
-below. In the control draw, mutants 101 and 111 were set aside by
+The four surviving mutants of release 1.0.1 are listed below. They are the
+same four as in runs reva_route_6 and revb_route_1, since the draw did not
+change. In the control draw, mutants 101 and 111 were set aside by
 sign-off's rules for RAM pins and scan mode, and redrawn. Each survivor was traced
 through the RTL in the survivor analysis of the mutants check at commit
 22ff699, which drew the same four. None changes a port or a register value
@@ -264,9 +268,10 @@ it, and they stand as survivors.
 Not run yet
 -----------
 
-Runs reva_route_7 and revb_route_2 changed only the repair before global
-routing, and sign-off's electrical, slack and clocks checks were run on
-them. Their gate-level, equivalence and scan checks were not run, so the
-netlist rows of the results table still give runs reva_route_6 and
-revb_route_1. ``tests/fourstate/run_minimum.sh`` runs in CI (step
-fourstate_minimum) and at the end of ``make signoff``.
+Every check of the results table ran in release 1.0.1. The model, unit
+and vector checks run in CI only. ``tests/idle/run_idle_gates.sh`` runs on
+the RTL only, so no netlist is checked for closed clock gates
+while idle. Sign-off's gatesim runs the eleven bench runs on the netlists
+from three random starts and all ones, but only after the 10-cycle start-up
+reset. The minimum-length reset is checked on the netlists from random
+starts by ``run_minimum_gates.sh`` alone, with four seeds.

@@ -8,29 +8,32 @@ estimates. Figures at GDS are the flow's final report at the slow corner;
 sign-off's own figures are in the records and in signoff.csv. A dash means
 the stage was not reached or the figure was not read.
 
-============  ===  ============  ==========  ========  =========  ========  ===========================  =============
-Run           Rev  Stage         WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC                          Util / area
-============  ===  ============  ==========  ========  =========  ========  ===========================  =============
-reva_place_1  A    global place  -68.4       -667.7    --         --        --                           45.8%
-reva_place_2  A    global place  -22.8       -99.1     --         --        --                           45.1%
-reva_place_3  A    global place  +47.4       0.0       --         --        --                           44.9%
-revb_place_1  B    global place  -50.1       -263.0    --         --        --                           50.6%
-reva_route_2  A    global route  -9.5        -9.5      +20.0      0         --                           11.8% routing
-reva_route_3  A    detail route  +0.7 (grt)  0.0       +20.0      0         stopped at 70% of pass 1     --
-revb_place_2  B    global place  +52.2       0.0       --         --        --                           49%
-reva_route_4  A    detail route  +1.0 (cts)  0.0       +19.5      0         2,267 after pass 2, stopped  --
-reva_clock_1  A    clock tree    +2.4        0.0       +16.8      --        --                           --
-revb_place_3  B    global place  +50.7       0.0       --         --        --                           --
-reva_route_5  A    GDS           +23.3       0.0       -9.3       0         0                            47.6%
-reva_route_6  A    GDS           +22.0       0.0       +29.8      0         0                            --
-revb_route_1  B    GDS           +19.1       0.0       +25.1      0         0                            --
-reva_route_7  A    GDS           +17.2       0.0       +29.6      0         0                            --
-revb_route_2  B    GDS           +16.6       0.0       +24.1      0         0                            --
-reva_route_8  A    GDS           +27.2       0.0       +32.2      0         0                            47.6%
-revb_route_3  B    GDS           +26.6       0.0       +24.1      0         0                            --
-release_1_0   A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
-release_1_0   B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
-============  ===  ============  ==========  ========  =========  ========  ===========================  =============
+=============  ===  ============  ==========  ========  =========  ========  ===========================  =============
+Run            Rev  Stage         WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC                          Util / area
+=============  ===  ============  ==========  ========  =========  ========  ===========================  =============
+reva_place_1   A    global place  -68.4       -667.7    --         --        --                           45.8%
+reva_place_2   A    global place  -22.8       -99.1     --         --        --                           45.1%
+reva_place_3   A    global place  +47.4       0.0       --         --        --                           44.9%
+revb_place_1   B    global place  -50.1       -263.0    --         --        --                           50.6%
+reva_route_2   A    global route  -9.5        -9.5      +20.0      0         --                           11.8% routing
+reva_route_3   A    detail route  +0.7 (grt)  0.0       +20.0      0         stopped at 70% of pass 1     --
+revb_place_2   B    global place  +52.2       0.0       --         --        --                           49%
+reva_route_4   A    detail route  +1.0 (cts)  0.0       +19.5      0         2,267 after pass 2, stopped  --
+reva_clock_1   A    clock tree    +2.4        0.0       +16.8      --        --                           --
+revb_place_3   B    global place  +50.7       0.0       --         --        --                           --
+reva_route_5   A    GDS           +23.3       0.0       -9.3       0         0                            47.6%
+reva_route_6   A    GDS           +22.0       0.0       +29.8      0         0                            --
+revb_route_1   B    GDS           +19.1       0.0       +25.1      0         0                            --
+reva_route_7   A    GDS           +17.2       0.0       +29.6      0         0                            --
+revb_route_2   B    GDS           +16.6       0.0       +24.1      0         0                            --
+reva_route_8   A    GDS           +27.2       0.0       +32.2      0         0                            47.6%
+revb_route_3   B    GDS           +26.6       0.0       +24.1      0         0                            --
+release_1_0    A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
+release_1_0    B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
+reva_eco_2     A    ECO           +22.0       0.0       +30.7      --        0 (sign-off routing pass)    --
+release_1_0_1  A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
+release_1_0_1  B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
+=============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
 -------
@@ -69,4 +72,10 @@ Records
   sign-off run and the worst paths by group.
 - release_1_0.rst: the clean-checkout ``make signoff`` of both revisions,
   its two attempts, the verdict lines of every check, and the hand-off views.
+- reva_eco_2.rst: the ECO stage timed as sign-off times, the clock nets
+  that the router rewrote, and the changed nets routed around held wiring
+  on reva_route_6's slew miss.
+- release_1_0_1.rst: the clean-checkout ``make signoff`` of release 1.0.1,
+  with the verdict lines of both levels and every own check, and the time
+  of each stage.
 - checks.rst: each check of the project's own and the bad input it failed on.

@@ -89,6 +89,25 @@ fourstate/run_minimum.sh       RTL copy without the RATIO reset            ``RAT
                                                                            000000xx``, ``MINIMUM RESET FAIL``
 fourstate/run_minimum.sh       RTL copy without the kernel holding         ``KERNEL read returned pslverr 0, data
                                register's reset                            xxxxxxxx``, ``MINIMUM RESET FAIL``
+run_minimum_gates.sh           revision A netlist copy whose RUN flop      seeds 2 and 4 fail (``in_ready or pk_valid
+                               holds its start value                       high with RUN cleared``), 1, 3, 5, 6 pass
+run_minimum_gates.sh           no netlist given                            usage, ``MINIMUM RESET GATES FAIL``, exit 2
+tests/idle/run_idle_gates.sh   RTL copy with mutant 4 (the ingress term    ``processing clock ran 2000 edges while
+                               of the processing clock enable set)         idle``, ``IDLE GATES FAIL``
+tests/idle/run_idle_gates.sh   RTL copy with an SRAM enable tied high      ``a macro was enabled in 2000 cycles while
+                                                                           idle``, ``IDLE GATES FAIL``
+tb/xtc_tb.sv, test=core_reset  RTL copy whose ingress ready resets to 1    ``in_ready high in the first cycle after a
+                               and takes the raw rst_core_n                core reset, with RUN cleared``
+tb/xtc_tb.sv, test=core_reset  RTL copy whose peak queue count is not      ``peak beat ... offered after a core reset
+                               reset                                       before a tile has ended``
+xtc_tb.sv, test=reset_overlap  RTL copy whose APB slave ignores the core   ``access in flight at the core reset
+                               reset                                       completed without PSLVERR``
+xtc_tb.sv, test=reset_overlap  the frozen RTL, with the check expecting    ``access started at 43380.017 ns in a core
+                               two wait states for every access            reset: pslverr 1, data 00000000, 3 wait
+                                                                           states, expected 1, 0 and 2``
+compare_eco_timing.py          the shift FF table timed with the ICG       ``compare: FAIL shift/FF largest gap 5.64
+                               Liberty as shipped, against the sign-off    ps over 42 rows``
+                               run of release 1.0 (revision A)
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA
