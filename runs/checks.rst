@@ -105,6 +105,11 @@ xtc_tb.sv, test=reset_overlap  RTL copy whose APB slave ignores the core   ``acc
 xtc_tb.sv, test=reset_overlap  the frozen RTL, with the check expecting    ``access started at 43380.017 ns in a core
                                two wait states for every access            reset: pslverr 1, data 00000000, 3 wait
                                                                            states, expected 1, 0 and 2``
+flow/scripts/eco.tcl           reva_route_6 ECO whose routing left a       ``eco: fault Corner Spacing between
+                               corner-spacing fault next to a held net     store_data\[53\] and net11607``, FLW-0969,
+                               (run eco6e, attempt 1)                      next attempt with the net freed
+scripts/eco_summary.py         a folder without the six timing tables      ``eco: FAIL build/ecotime/func_FF.tsv is
+                                                                           missing``, exit 1
 compare_eco_timing.py          the shift FF table timed with the ICG       ``compare: FAIL shift/FF largest gap 5.64
                                Liberty as shipped, against the sign-off    ps over 42 rows``
                                run of release 1.0 (revision A)
