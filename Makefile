@@ -168,6 +168,25 @@ eco: $(if $(ECO_WORK),,final)
 revb-eco: $(if $(ECO_WORK),,revb-final)
 	$(ECO_STAGE) $(CURDIR)/flow/revb/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVB_WORK))
 
+# Revision B, ECO 1
+# The tile sequence change is a script on revision B's database from the
+# post-route ECO stage (eco/run.sh). It applies the patch in eco/ to a copy
+# in build/eco1/src, synthesizes that copy with the frozen settings, edits
+# and routes the database in the post-route ECO stage, and repairs the
+# result there if it misses. ECO1_START names another start folder, which
+# is then taken as it stands.
+ECO1_START ?=
+ECO1_FINAL = $(CURDIR)/build/eco1/work/results/asap7/xtc/eco
+
+.PHONY: eco1-patch revb-eco1
+eco1-patch:
+	eco/apply.sh build/eco1/src
+
+revb-eco1: $(if $(ECO1_START),,revb-eco)
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE="$(DONT_USE)" \
+		ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) $(if $(ECO1_START),ECO1_START=$(abspath $(ECO1_START))) \
+		eco/run.sh
+
 # Both levels to GDS, sign-off and the own checks
 # Revision A's synthesis and floorplan come first, since revision B's pin
 # check reads that floorplan. The two revisions then run side by side on
@@ -183,18 +202,18 @@ SIGNOFF_FLAGS ?=
 REVA_ECO = $(REVA_WORK)/results/asap7/xtc/eco
 REVB_ECO = $(REVB_WORK)/results/asap7/xtc/eco
 
-.PHONY: signoff signoff-reva signoff-revb
+.PHONY: signoff signoff-reva signoff-revb signoff-revb-eco1
 signoff:
 	mkdir -p build/logs
 	$(MAKE) floorplan NUM_CORES=$(SIGNOFF_CORES)
 	@echo "signoff: revisions A and B side by side, logs in build/logs/signoff-reva.log and signoff-revb.log"
 	status=0; \
 	$(MAKE) signoff-reva NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-reva.log 2>&1 & reva=$$!; \
-	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
+	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) SIGNOFF_ECO1=1 > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
 	wait $$reva || status=1; \
 	wait $$revb || status=1; \
-	grep -h -E "^(signoff-rev[ab]:|SIGNOFF|SCAN|clock:|slvt:|pins:|idle:|macro:|eco-timing:|MINIMUM RESET GATES).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
-		build/logs/signoff-reva.log build/logs/signoff-revb.log; \
+	grep -h -E "^(signoff-rev[ab]:|signoff-revb-eco1:|SIGNOFF|SCAN|FOURSTATE|MINIMUM RESET|IDLE GATES|clock:|slvt:|pins:|idle:|macro:|eco-timing:|eco1:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
+		build/logs/signoff-reva.log build/logs/signoff-revb.log build/logs/signoff-revb-eco1.log; \
 	tests/fourstate/run.sh || status=1; \
 	tests/fourstate/run_minimum.sh || status=1; \
 	tests/idle/run_idle_gates.sh || status=1; \
@@ -224,6 +243,10 @@ signoff-reva:
 	echo "signoff-reva: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# With SIGNOFF_ECO1 = 1, ECO 1 starts from revision B's database as soon as
+# the post-route ECO stage has written it, beside revision B's checks.
+SIGNOFF_ECO1 ?=
+
 signoff-revb:
 	status=0; \
 	$(MAKE) revb-eco || status=1; \
@@ -231,6 +254,11 @@ signoff-revb:
 	if [ ! -s $$final/6_final.odb ]; then \
 		final=$(REVB_RESULTS); \
 		echo "signoff-revb: FAIL eco stage, the checks read $$final"; \
+	fi; \
+	eco1=; \
+	if [ "$(SIGNOFF_ECO1)" = 1 ]; then \
+		echo "signoff-revb: ECO 1 from $$final, log in build/logs/signoff-revb-eco1.log"; \
+		$(MAKE) signoff-revb-eco1 ECO1_START=$$final > build/logs/signoff-revb-eco1.log 2>&1 & eco1=$$!; \
 	fi; \
 	CLOCK_DB=$$final/6_final.odb CLOCK_SPEF=$$final/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
@@ -247,12 +275,48 @@ signoff-revb:
 	signoff run signoff/xtc_revb.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb \
 		build/signoff/xtc_revb_idle || status=1; \
+	if [ -n "$$eco1" ]; then \
+		wait $$eco1 || status=1; \
+	fi; \
 	echo "signoff-revb: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# ECO 1 checks the patched RTL with the RTL-level own tests as well.
+signoff-revb-eco1:
+	status=0; \
+	$(MAKE) revb-eco1 || status=1; \
+	final=$(ECO1_FINAL); \
+	if [ ! -s $$final/6_final.odb ]; then \
+		echo "signoff-revb-eco1: FAIL the ECO wrote no database in $$final"; \
+		exit 1; \
+	fi; \
+	CLOCK_DB=$$final/6_final.odb CLOCK_SPEF=$$final/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
+	PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$$final/6_final.odb \
+		openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
+	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/revb_eco1_final FLOW_HOME=$(FLOW_HOME) \
+		tests/scan/run.sh final || status=1; \
+	BUILD_DIR=build/gates/revb_eco1_minimum_reset FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run_minimum_gates.sh $$final/6_final.v || status=1; \
+	DESIGN_JSON=build/eco1/src/design.json BUILD_DIR=build/eco1/fourstate FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run.sh || status=1; \
+	DESIGN_JSON=build/eco1/src/design.json BUILD_DIR=build/eco1/minimum_reset FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run_minimum.sh || status=1; \
+	DESIGN_JSON=build/eco1/src/design.json BUILD_DIR=build/eco1/idle_gates FLOW_HOME=$(FLOW_HOME) \
+		tests/idle/run_idle_gates.sh || status=1; \
+	signoff run signoff/xtc_revb_eco1.toml $(SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
+	scripts/check_eco_timing.sh $$final build/signoff/xtc_revb_eco1 || status=1; \
+	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_revb_eco1 || status=1; \
+	signoff run signoff/xtc_revb_eco1.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_revb_eco1 \
+		build/signoff/xtc_revb_eco1_idle || status=1; \
+	echo "signoff-revb-eco1: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Hand-off views
-# REVA_FINAL and REVB_FINAL name the folder of each revision's final
-# database. The flow runs first only when they are the flow's own results.
+# REVA_FINAL, REVB_FINAL and ECO1_VIEWS_FINAL name the folder of each final
+# database. The flow runs first only when they name the flow's own results.
 # The supply pins follow the feed points of the sign-off configuration, so
 # REVA_FEED and REVB_FEED must describe the same grid as the database.
 # Timing sessions run two at a time on one thread each, and each session
@@ -261,6 +325,8 @@ REVA_FINAL ?= $(REVA_ECO)
 REVB_FINAL ?= $(REVB_ECO)
 REVA_FEED ?= signoff/xtc_reva.toml
 REVB_FEED ?= signoff/xtc_revb.toml
+ECO1_VIEWS_FINAL ?= $(ECO1_FINAL)
+ECO1_FEED ?= signoff/xtc_revb_eco1.toml
 HANDOFF_DIR ?= build/handoff
 VIEW_SCENES = func:slow func:typical func:fast shift:slow shift:typical shift:fast
 
@@ -300,12 +366,16 @@ define check_views
 	$(PYTHON_EXE) scripts/check_views.py $(2) $(2).check $(3)
 endef
 
-.PHONY: handoff revb-handoff check-handoff revb-check-handoff
+.PHONY: handoff revb-handoff revb-eco1-handoff check-handoff revb-check-handoff revb-eco1-check-handoff
 handoff: $(if $(filter $(REVA_ECO),$(REVA_FINAL)),eco)
 	$(call handoff_views,$(REVA_FINAL),$(HANDOFF_DIR)/reva,$(REVA_FEED))
 
 revb-handoff: $(if $(filter $(REVB_ECO),$(REVB_FINAL)),revb-eco)
 	$(call handoff_views,$(REVB_FINAL),$(HANDOFF_DIR)/revb,$(REVB_FEED))
+
+# ECO 1 keeps revision B's grid and so its feed points.
+revb-eco1-handoff: $(if $(filter $(ECO1_FINAL),$(ECO1_VIEWS_FINAL)),revb-eco1)
+	$(call handoff_views,$(ECO1_VIEWS_FINAL),$(HANDOFF_DIR)/revb_eco1,$(ECO1_FEED))
 
 # Check views that are already written
 check-handoff:
@@ -313,6 +383,9 @@ check-handoff:
 
 revb-check-handoff:
 	$(call check_views,$(REVB_FINAL),$(HANDOFF_DIR)/revb,$(REVB_FEED))
+
+revb-eco1-check-handoff:
+	$(call check_views,$(ECO1_VIEWS_FINAL),$(HANDOFF_DIR)/revb_eco1,$(ECO1_FEED))
 
 .PHONY: feed-points
 feed-points: floorplan revb-floorplan

@@ -149,3 +149,80 @@ Second review of the plan
      - A misframed tile is discarded with no pass and no peak beat. Excess
        beats are dropped up to and including in_last.
      - ``test=framing``
+
+Review of revision B, ECO 1
+---------------------------
+
+The plan of the tile sequence change of revision B (SEQ and RESTART on the
+peak stream, see the interface specification, Tile sequence) was reviewed
+by reading it against the statement of work and the interface
+specification, before the ECO was written. Each finding was checked
+against the specification and the RTL, and the plan was changed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Tiles carry SEQ 1 to 37, then a core reset alone discards tile 38
+       in pass 1 and the count restarts. The next tile carries 1, which a
+       receiver reads as 475 lost tiles, and after the 512th tile (SEQ 0)
+       a restart reads as no loss at all.
+     - high
+     - Bit 55 is RESTART, 1 on every beat of the first tile whose peak
+       beats leave after a core reset, so a restarted count is told from a
+       wrapped one, also when the first tile after the reset is discarded.
+     - ``test=sequence`` of the patched bench: a core reset in mid-pass
+       after two tiles, a discarded tile as the first after the reset (the
+       next tile leaves with RESTART 1 and SEQ 2), and 507 one-beat
+       discards up to tiles with SEQ 511 and SEQ 0. Expected fields from
+       the patched model.
+   * - E2
+     - A missing in_last drops every beat of the next tile without a beat 0,
+       so two lost tiles step SEQ by two, and a spurious in_last splits a
+       tile in two and steps SEQ by three for one lost tile. "n - 1 tiles
+       discarded" is then wrong.
+     - medium
+     - The interface specification states that the step counts tiles as
+       the block framed them, and gives both cases.
+     - ``test=framing`` of the patched bench: a missing in_last (SEQ steps
+       from 4 to 6) and a spurious in_last (from 6 to 9), checked against
+       the patched model and against the stated steps.
+   * - E3
+     - Joining every new flip-flop to one chain makes it about ten flops
+       longer than the others, and SDFHx1's inverted output flips the
+       polarity after the splice.
+     - low
+     - Each new flip-flop joins the nearest clk_core chain, which grows by
+       that many. The scan shift test traces the chains from the database,
+       so it takes the new lengths and polarities.
+     - The scan shift test through every chain on the ECO database
+       (``tests/scan/run.sh final``), in ``make signoff``.
+   * - E4
+     - "No start cell removed but fill" and "no unchanged net rerouted"
+       have no figure in sign-off. Removed fill is counted, and the nets
+       that the ECO changes are counted as rerouted, so a bound of 0 fails
+       every correct run.
+     - medium
+     - Fill is left to the frozen placement check, with the fill cells
+       under except. The goals are cells_added at most 100, cells_moved 0,
+       and nets_rerouted at most the number of nets that the ECO script
+       reports as changed.
+     - The goals of signoff/xtc_revb_eco1.toml, and the ECO script's
+       changed-net report in the run record.
+   * - E5
+     - With the beat-0 gate placed near its load at the east end, in_valid
+       and the ingress state cross the die on an input path with 570 ps
+       left after its 400 ps budget, and one undriven crossing has about
+       400 ps of transition against a 320 ps limit.
+     - medium
+     - The beat-0 event is formed and registered beside the ingress
+       registers from their registered outputs, and carried east as one
+       bit through two repeaters. Stepping a cycle late is harmless.
+     - Sign-off's timing and slew checks on the ECO database, and the
+       crossing's path report in the run record.

@@ -183,13 +183,50 @@ Bits       Field
 =========  ========================================
 15:0       a0, amplitude of the largest peak
 22:16      b0, its bin
-31:23      zero
+31:23      SEQ, tile sequence number (zero in revision A)
 47:32      a1, amplitude of the second peak
 54:48      b1, its bin
-55         zero
+55         RESTART (zero in revision A)
 62:56      pixel index p
 63         last, set on pixel 127
 =========  ========================================
+
+Tile sequence (revision B from ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B from ECO 1 on, two fields of every peak beat let you tell
+from the peak stream alone that tiles were lost between two tiles that you
+received. Revision A drives both fields to zero.
+
+SEQ is the number of tiles whose beat 0 was accepted since the core reset
+ended, the tile itself included, modulo 512. The first tile after a core
+reset therefore carries 1, and the count wraps from 511 to 0. Discarded
+tiles count, because their beat 0 was accepted. Beats that are dropped
+after a late in_last, up to the next beat with in_last set, are not beat 0
+and do not count. SEQ is the same on every beat of a tile.
+
+RESTART is 1 on every beat of the first tile whose peak beats leave after a
+core reset, and 0 on every later tile. It is 1 even when that tile does not
+carry SEQ 1, because one or more tiles after the reset were discarded.
+
+To find lost tiles, compare each tile's SEQ with that of the tile you
+received before it:
+
+- With RESTART at 0, a step of 1 (modulo 512) means that no tile was lost,
+  and a step of n means that n - 1 tiles were discarded in between.
+- With RESTART at 1, the block was reset since the previous tile, and the
+  tiles before the reset cannot be counted. SEQ - 1 tiles after the reset
+  were discarded.
+
+The step counts tiles as the block framed them, that is, each beat 0 that it
+accepted, which is not always the number of tiles that the sender meant:
+
+- A missing in_last makes the tile late. Its extra beats are dropped up to
+  and including the next tile's last beat, so the next tile loses all its
+  beats without a beat 0. Two tiles are lost and SEQ steps by 2.
+- A spurious in_last ends the tile early. The beat after it is counted as
+  beat 0 of a new tile, which the tile's own in_last then ends early as
+  well. One tile is lost and SEQ steps by 3.
 
 tile_cycles is the number of clk_core cycles from the cycle in which the
 last input beat of a tile is accepted to the cycle in which its last peak

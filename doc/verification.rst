@@ -82,6 +82,58 @@ lock,design,bench,coverage,mutants``. Sign-off's gatesim check runs every
 bench run on the synthesized and on the final netlist, from three random
 starts and from all ones.
 
+Revision B, ECO 1
+-----------------
+
+ECO 1 (the tile sequence number and restart flag of the interface
+specification, Tile sequence) changes the model, the bench and the vectors
+only through the patch ``eco/tile_sequence.patch``. ``eco/apply.sh`` (or
+``make eco1-patch``) applies it to a copy in ``build/eco1/src`` without
+fuzz, and that copy's design description names its own files, so
+``signoff/xtc_revb_eco1.toml`` checks the patched RTL with the patched
+bench. The patched bench was written from the specification by someone
+other than the author of the ECO's RTL.
+
+The patched bench checks SEQ and RESTART on every accepted peak beat of
+every run. Where a run plays a case from a core reset, the expected fields
+come from the patched model's vectors, and the bench's own count of beat 0
+at the ports must agree with them. In the other runs (stalls, core_reset,
+apb_reset, reset_overlap and the second and third tiles of directed) they
+come from the bench's count alone, which follows the framing rules of the
+specification. The bench has 12 runs.
+
+============================  ==============================================================
+Run (patched bench)           What it adds
+============================  ==============================================================
+test=sequence                 two tiles (SEQ 1 with RESTART 1, then SEQ 2), a third cut by a
+                              core reset in mid-pass, a discarded first tile after the reset
+                              (the next leaves with RESTART 1 and SEQ 2), then 507 one-beat
+                              discards back to back up to tiles with SEQ 511 and SEQ 0
+test=framing                  a missing in_last (SEQ steps by 2) and a spurious in_last
+                              (SEQ steps by 3), against the model and the stated steps
+test=core_reset +seed=5       a whole tile before the mid-peak-stream reset, so that the cut
+                              tile carries SEQ 2 and RESTART 0, and the next SEQ 1 and
+                              RESTART 1
+============================  ==============================================================
+
+Run once against the unpatched RTL, where both fields are zero, 10 of the
+12 runs failed on SEQ and RESTART. The two reset_sweep runs passed, since
+they give no peak beat. CI's eco1_function step applies the patch, runs the
+patched model's tests, regenerates the patched vectors and compares them,
+and runs ``signoff run signoff/xtc_revb_eco1.toml --only
+lock,design,bench``. The whole sign-off run of xtc_revb_eco1 in ``make
+signoff`` adds coverage, mutants and the gate-level runs on the patched
+RTL and on the ECO's final netlist.
+
+Weaknesses of the patched checks:
+
+- A discard shows only through the next good tile, and the one or two
+  cycles before the count steps cannot be seen at the ports.
+- The fields are not defined, and not checked, while pk_valid is low.
+- No case has a core reset in mid-peak-stream in the vectors, one-beat
+  discards with ingress gaps between them, or a core reset within two
+  cycles of a beat 0.
+
 Reset tests
 -----------
 

@@ -19,7 +19,8 @@ flow_jobs=$((cores - side_jobs - function_jobs > 0 ? cores - side_jobs - functio
 echo "ci: $cores cores, $function_jobs for the function run, $flow_jobs for revision A," \
     "$side_jobs for the tests and revision B"
 
-steps=(model vectors unit_apb_regs fourstate fourstate_minimum idle_gates signoff_function flow_reva_floorplan flow_reva flow_revb)
+steps=(model vectors unit_apb_regs fourstate fourstate_minimum idle_gates eco1_function signoff_function
+    flow_reva_floorplan flow_reva flow_revb)
 
 # Run one named step and record its verdict
 step() {
@@ -58,6 +59,24 @@ vectors_current() {
     diff -r -q "$scratch/tests/cases" tests/cases && git diff --exit-code --stat -- tests/cases
 }
 
+# Check revision B's ECO 1 on a patched copy
+# The patch must apply, its model tests pass, its vectors be the patched
+# model's, and sign-off's bench pass on the patched RTL.
+eco1_function() {
+    eco/apply.sh build/eco1/src || return 1
+    python3 build/eco1/src/model/test_model.py || return 1
+    local scratch=build/ci/eco1_vectors
+    rm -rf "$scratch"
+    mkdir -p "$scratch/rtl" "$scratch/tests"
+    cp -r build/eco1/src/model "$scratch/"
+    cp build/eco1/src/rtl/xtc.v "$scratch/rtl/"
+    python3 "$scratch/model/make_cases.py" || return 1
+    echo "vectors: comparing $scratch/tests/cases with build/eco1/src/tests/cases"
+    diff -r -q "$scratch/tests/cases" build/eco1/src/tests/cases || return 1
+    signoff run signoff/xtc_revb_eco1.toml --only lock,design,bench --out build/signoff/xtc_revb_eco1.ci \
+        -j "$side_jobs"
+}
+
 # Build revision A and then revision B's floorplan beside its placement
 # Both revisions read revision A's synthesis and floorplan, so those are
 # made once, before the two lanes split.
@@ -86,6 +105,7 @@ step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench
     step fourstate_minimum tests/fourstate/run_minimum.sh
     step idle_gates tests/idle/run_idle_gates.sh
     step vectors vectors_current
+    step eco1_function eco1_function
 } &
 wait
 

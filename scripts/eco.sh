@@ -4,11 +4,19 @@ set -euo pipefail
 
 config=$1
 work=$2
-base=$work/results/asap7/xtc/base
-results=$work/results/asap7/xtc/eco
-logs=$work/logs/asap7/xtc/eco
-objects=$work/objects/asap7/xtc/eco
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+# Start database, variant and functional change
+# ECO_BASE_DIR names another start folder than the work's base results,
+# ECO_VARIANT another variant than eco, and ECO_SYNTH the synthesized
+# netlist to keep beside the result. ECO_EDIT names a script of
+# functional edits, which then runs whether or not the start misses.
+base=${ECO_BASE_DIR:-$work/results/asap7/xtc/base}
+variant=${ECO_VARIANT:-eco}
+edit=${ECO_EDIT:-}
+results=$work/results/asap7/xtc/$variant
+logs=$work/logs/asap7/xtc/$variant
+objects=$work/objects/asap7/xtc/$variant
 
 flow() {
     make -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$work" FLOW_VARIANT="$1" \
@@ -25,9 +33,9 @@ if [ ! -f "$base/6_final.sdc" ]; then
 fi
 
 # Start a clean variant
-rm -rf "$results" "$logs" "$work/reports/asap7/xtc/eco" "$objects"
+rm -rf "$results" "$logs" "$work/reports/asap7/xtc/$variant" "$objects"
 mkdir -p "$results" "$logs" "$objects/liberty"
-cp "$base/1_2_yosys.v" "$results/"
+cp "${ECO_SYNTH:-$base/1_2_yosys.v}" "$results/1_2_yosys.v"
 
 # Copy the Liberty files for the timing sessions
 # The clock gates' (ICG) clock arc is read without its "when" condition, as
@@ -81,15 +89,19 @@ time_all() {
 echo "eco: timing the base at FF, SS and TT in func and shift"
 repairs=$(time_all "$base/6_final.odb" "$base/6_final.spef" "$results/timing_before" | tee /dev/stderr \
     | sed -n 's/^eco: repair //p')
-if [ "$repairs" = "none" ]; then
+if [ -n "$edit" ]; then
+    echo "eco: functional change by $edit, repairs left to a later stage"
+    repairs=none
+elif [ "$repairs" = "none" ]; then
     for name in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds 6_final.v 6_final.def; do
         cp -p "$base/$name" "$results/"
     done
     echo "eco: nothing to repair, the base is passed through unchanged"
     echo "eco: results in $results"
     exit 0
+else
+    echo "eco: repairing $repairs"
 fi
-echo "eco: repairing $repairs"
 
 # Run the ECO, again for each pin that loses its access
 # DRT-1231 names a pin of an unchanged net. Its wire is taken off as well
@@ -105,8 +117,8 @@ if [ -n "${ECO_ACCESS_PINS:-}" ]; then
 fi
 for attempt in 1 2 3; do
     echo "eco: attempt $attempt"
-    if flow eco run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
-        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_FREE_NETS="$free" \
+    if flow "$variant" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
+        ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_FREE_NETS="$free" ECO_EDIT="$edit" \
         ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" ECO_REPAIRS="$repairs"; then
         break
     fi
@@ -129,7 +141,7 @@ for attempt in 1 2 3; do
 done
 
 # Report, extract and stream with the flow's own steps
-flow eco do-6_report do-gds
+flow "$variant" do-6_report do-gds
 
 for name in odb gds spef sdc v; do
     if [ ! -s "$results/6_final.$name" ]; then
@@ -144,7 +156,11 @@ left=$(time_all "$results/6_final.odb" "$results/6_final.spef" "$results/timing_
     | sed -n 's/^eco: repair //p')
 python3 "$root/scripts/eco_summary.py" --before "$results/timing_before" "$results/timing_after"
 if [ "$left" != "none" ]; then
-    echo "eco: FAIL the result still needs $left"
-    exit 1
+    if [ -n "$edit" ]; then
+        echo "eco: the result needs $left, which the next stage repairs"
+    else
+        echo "eco: FAIL the result still needs $left"
+        exit 1
+    fi
 fi
 echo "eco: results in $results"

@@ -1,6 +1,4 @@
 # Illkirch-XTC, shared by both revisions
-design = "design.json"
-
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"

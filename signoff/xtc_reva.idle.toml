@@ -2,6 +2,7 @@
 # Only the power check is run from this file, for the idle-power ratio.
 include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.common.toml"]
 name = "xtc_reva_idle"
+design = "design.json"
 
 [vars]
 results = "build/reva/results/asap7/xtc/eco"

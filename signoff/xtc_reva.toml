@@ -1,5 +1,6 @@
 # Illkirch-XTC, revision A
 include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.common.toml"]
+design = "design.json"
 
 [vars]
 results = "build/reva/results/asap7/xtc/eco"

@@ -2,6 +2,7 @@
 # Only the power check is run from this file, for the idle-power ratio.
 include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.common.toml"]
 name = "xtc_revb_idle"
+design = "design.json"
 
 [vars]
 results = "build/revb/results/asap7/xtc/eco"

@@ -1,5 +1,6 @@
 # Illkirch-XTC, revision B
 include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.common.toml"]
+design = "design.json"
 
 [vars]
 results = "build/revb/results/asap7/xtc/eco"

@@ -161,13 +161,23 @@ set changed_nets {}
 set added {}
 set resized {}
 set removed {}
-set repair [expr {$repair_slew || $repair_setup || $repair_hold}]
+set edit [expr {[info exists ::env(ECO_EDIT)] ? $::env(ECO_EDIT) : ""}]
+set repair [expr {$edit ne "" || $repair_slew || $repair_setup || $repair_hold}]
 if {$repair} {
     # Take out the fillers
-    remove_fillers
+    # A functional edit takes out only the fill where its new cells go.
+    if {$edit eq ""} {
+        remove_fillers
+    }
     set places_before [cell_places $block]
     set pins_before [net_pins $block]
     global_route -start_incremental
+
+    # Make the functional change
+    if {$edit ne ""} {
+        puts "eco: functional change from $edit"
+        source $edit
+    }
 
     # Repair slew, capacitance and fanout
     if {$repair_slew} {

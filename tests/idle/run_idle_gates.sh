@@ -10,12 +10,13 @@ mkdir -p "$build"
 command -v iverilog > /dev/null || { echo "ERROR: iverilog is not on PATH"; echo "IDLE GATES FAIL"; exit 1; }
 
 # Collect the design files, taking the RTL from $rtl
-echo "Collecting the design files from design.json"
+design_json=${DESIGN_JSON:-design.json}
+echo "Collecting the design files from $design_json"
 mapfile -t design < <(python3 -c '
 import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(name.replace("rtl/", sys.argv[1] + "/", 1))
-' "$rtl")
+for name in json.load(open(sys.argv[1]))["files"]:
+    print(name.replace("rtl/", sys.argv[2] + "/", 1))
+' "$design_json" "$rtl")
 for file in "${design[@]}"; do
   if [ ! -f "$file" ]; then
     echo "ERROR: $file is missing"
