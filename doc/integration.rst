@@ -10,10 +10,11 @@ behind it in the specification (Illkirch-XTC specification).
 Hand-off views
 --------------
 
-``make handoff`` (revision A) and ``make revb-handoff`` (revision B) write
-the views below from the revision's final database into
-``build/handoff/reva`` and ``build/handoff/revb``, and then check them
-against that database. ``REVA_FINAL`` and ``REVB_FINAL`` name the database
+``make handoff`` (revision A), ``make revb-handoff`` (revision B) and
+``make revb-eco1-handoff`` (revision B with ECO 1) write the views below
+from the final database into ``build/handoff/reva``, ``build/handoff/revb``
+and ``build/handoff/revb_eco1``, and then check them against that database.
+``REVA_FINAL``, ``REVB_FINAL`` and ``ECO1_VIEWS_FINAL`` name the database
 folder. Left at the flow's results folder, the flow is run first. The
 supply pins are placed from the feed points of the revision's sign-off
 configuration (``REVA_FEED``, ``REVB_FEED``), which must describe the same
@@ -123,7 +124,7 @@ xtc.gds       top cell xtc, within the die
 
 On the views of run reva_route_7 the check passes, with every arc within
 0.79 ps of the layout's timing (922 comparisons in each func model and 61
-in each shift model). On those of run revb_route_2 it passes within B_WORST ps.
+in each shift model). On those of run revb_route_2 it passes within 0.96 ps.
 ``make handoff`` takes about 18 minutes, most of it in the six model
 sessions, which time the outputs at seven loads each. ``make
 check-handoff`` and ``make revb-check-handoff`` repeat the check alone on
@@ -273,6 +274,25 @@ any start state. After that, each reset can be given alone:
 Resets that overlap without being given together are not excluded by the
 interface specification, but they are not verified. In mode shift each
 synchronized reset follows its port directly.
+
+Peak stream of revision B with ECO 1
+------------------------------------
+
+From ECO 1 on, revision B fills two fields of every peak beat that are zero
+in revision A: SEQ in pk_data[31:23] and RESTART in pk_data[55] (interface
+specification, Tile sequence). The point-cloud block sees the following:
+
+- SEQ is the same on every beat of a tile, and steps by 1 from one received
+  tile to the next when no tile was lost. A step of n (modulo 512) shows
+  n - 1 tiles that the block discarded, counted as the block framed them.
+  A missing in_last shows as a step of 2 and a spurious one as a step of 3.
+- RESTART is 1 on the first tile that leaves after a core reset of the
+  block, whose SEQ is then the number of tiles that the block took since
+  the reset, that tile included. Compare SEQ with the previous tile only
+  when RESTART is 0.
+- Every other field, the ports, their budgets, the registers and
+  tile_cycles are unchanged, so a receiver that ignores the two fields sees
+  no difference.
 
 Port budgets
 ------------

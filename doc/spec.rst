@@ -363,3 +363,39 @@ high, measures a tile_cycles of 32,960 (bench figure of runs reva_route_6
 and revb_route_1). The word slots take 32,768 of them, so turn-around, peak
 output and stalls took 192 cycles, and the tile keeps 976 cycles of its
 budget and 5,040 cycles under the limit.
+
+Revision B, ECO 1
+-----------------
+
+ECO 1 gives revision B the tile sequence number (SEQ) and restart flag of
+the interface specification (Tile sequence). Revision A ships without it,
+and revision B's frozen RTL and scripts still build its signed-off database,
+on which the ECO is made.
+
+The RTL change adds three registers. tile_start is set in xtc_ingress a
+cycle after a beat 0 is taken, from the registered beat (beat_valid,
+beat_pixel and beat_word are all zero but the first), so no ingress port
+path reaches the count. xtc_peak_out holds the 9-bit count, stepped by
+tile_start, and the restart flag, set by the core's synchronized reset and
+cleared by tile_done. The count drives pk_data[31:23] and the flag
+pk_data[55] directly. It cannot step while a tile's beats are queued,
+because ingress is closed from a tile's last input beat to its last peak
+beat, so one count serves every queue entry. The queue bits that carried
+zeros in those fields are left unread.
+
+``eco/tile_sequence.tcl`` makes the same change on the routed database by
+query. It builds the beat-0 gate and the tile_start flip-flop beside the
+ingress registers, carries the bit east through two repeaters, and builds
+the count (an OR carry chain, one XOR and one reset AND a bit) and the flag
+beside the inverters that drive the output buffers of those pk_data bits,
+whose inputs it moves from the queue's head to the new flip-flops. The new
+flip-flops are scan flip-flops on free-running clk_core leaves, at most four
+to a leaf, and take the core's synchronized reset from the nearest net of
+its tree. Each joins the chain of the nearest scan flip-flop of its unit,
+ahead of that flip-flop. New cells take the nearest span of fill with three
+sites to spare on either side, and the router's own check over each group
+moves any that would short with held wiring. The post-route ECO stage then
+legalizes the new cells alone, routes the changed nets around the held
+wiring, fills, extracts and streams, and a second pass of that stage
+repairs the result where it misses. ``make revb-eco1`` runs all of it
+(``eco/run.sh``).

@@ -9,7 +9,12 @@ home=$root/build/eco1
 work=$home/work
 synth_work=$home/synth
 synth=$synth_work/results/asap7/xtc/base/1_2_yosys.v
-: "${FLOW_HOME:?FLOW_HOME is not set}" "${NUM_CORES:?NUM_CORES is not set}" "${DONT_USE:?DONT_USE is not set}"
+: "${FLOW_HOME:?FLOW_HOME is not set}" "${DONT_USE:?DONT_USE is not set}"
+
+# Pin the thread count
+# The router's result depends on its thread count, and the goal on rerouted
+# nets is set from the changed-net count of a run at this count.
+export NUM_CORES=7
 
 # Check the start
 for name in 6_final.odb 6_final.sdc 6_final.spef; do

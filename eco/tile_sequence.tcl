@@ -183,12 +183,30 @@ foreach inst [$eco_block getInsts] {
 puts "eco1: [llength $eco_rows] rows indexed"
 
 # Place a new cell in the nearest free span
-# A span is free when only fill stands in it. The fill in the chosen span
-# is taken out, and the gaps that are left are filled again at the end.
+# A span is free when only fill stands in it. The fill under each cell is
+# taken out once its place is final, and the gaps that are left are filled
+# again at the end.
 # Each new cell keeps three sites of fill or space on either side, so that
 # the new cells do not crowd each other's pins. Packed side by side, a
 # first run left the router with stubborn violations.
 set eco_pad_sites 3
+# Take out the fill under a placed cell
+proc eco_clear_fill {inst} {
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    set kept {}
+    foreach item [expr {[dict exists $::eco_fill $row_y] ? [dict get $::eco_fill $row_y] : {}}] {
+        lassign $item fill_left fill_right fill
+        if {$fill_right > [$box xMin] && $fill_left < [$box xMax]} {
+            lappend ::eco_removed_fill [$fill getName]
+            odb::dbInst_destroy $fill
+        } else {
+            lappend kept $item
+        }
+    }
+    dict set ::eco_fill $row_y $kept
+}
+
 proc eco_place {inst point} {
     lassign $point x y
     set pad [expr {$::eco_pad_sites * [[[lindex [$::eco_block getRows] 0] getSite] getWidth]}]
@@ -228,18 +246,6 @@ proc eco_place {inst point} {
     set spot [expr {$spot + $pad}]
     set right [expr {$spot + [[$inst getMaster] getWidth]}]
 
-    # Take out the fill in the span
-    set kept {}
-    foreach item [expr {[dict exists $::eco_fill $row_y] ? [dict get $::eco_fill $row_y] : {}}] {
-        lassign $item fill_left fill_right fill
-        if {$fill_right > $spot && $fill_left < $right} {
-            lappend ::eco_removed_fill [$fill getName]
-            odb::dbInst_destroy $fill
-        } else {
-            lappend kept $item
-        }
-    }
-    dict set ::eco_fill $row_y $kept
     dict lappend ::eco_blocked $row_y [list [expr {$spot - $pad}] $padded_right]
 
     $inst setOrient $orient
@@ -247,6 +253,7 @@ proc eco_place {inst point} {
     $inst setPlacementStatus PLACED
 }
 set eco_removed_fill {}
+set eco_released_nets {}
 
 # Ingress registers
 # The tile start is formed from the registered beat (beat_valid, beat_pixel
@@ -387,6 +394,7 @@ proc eco_scan_successor {pattern point} {
 proc eco_scan_flops {flops successor} {
     set scan_in [[$successor findITerm SI] getNet]
     set scan_enable [eco_pin_net $successor SE]
+    lappend ::eco_released_nets [$scan_in getName]
     [$successor findITerm SI] disconnect
     set made {}
     foreach flop $flops {
@@ -477,6 +485,7 @@ set east_flops [eco_scan_flops $count_flops $east_successor]
 # Drive the output fields
 foreach bit $output_bits flop $east_flops {
     set inverter [dict get $output_inverters $bit]
+    lappend eco_released_nets [[[$inverter findITerm A] getNet] getName]
     [$inverter findITerm A] disconnect
     [$inverter findITerm A] connect [eco_pin_net $flop QN]
     puts "eco1: pk_data\[$bit\] now from [$flop getName]"
@@ -494,6 +503,107 @@ foreach inst $eco_added {
     } else {
         eco_place $inst $east
     }
+}
+
+# Move new cells off held wiring
+# A new cell under a held wire shorts with it, since the flip-flops have
+# M2 shapes and every pin needs a via from M2, and the router cannot move a
+# held wire. A first run placed by fill alone and left the router with 5
+# violations and the splice check with 21 faults. The router's own check
+# is run over each group of new cells, and a cell in a fault with a net
+# that keeps its wiring takes another span, until no such fault is left.
+# After the first round only the groups of moved cells are checked again.
+# Nets that the ECO reroutes anyway are left out of the judgement.
+set rerouted_here [dict create]
+foreach inst $eco_added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set rerouted_here [[$iterm getNet] getName] 1 }
+    }
+}
+foreach name $eco_released_nets {
+    dict set rerouted_here $name 1
+}
+
+proc eco_group {inst} {
+    set name [$inst getName]
+    if {[regexp {^eco1_repeater} $name]} { return $name }
+    if {[string match eco1_start_* $name] || [string match u_ingress.* $name]} { return west }
+    return east
+}
+
+proc eco_group_boxes {wanted} {
+    set groups [dict create]
+    foreach inst $::eco_added {
+        set group [eco_group $inst]
+        if {$wanted ne "all" && $group ni $wanted} continue
+        set box [$inst getBBox]
+        set margin 2000
+        set item [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] left bottom right top
+            lassign $item x1 y1 x2 y2
+            set item [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] \
+                [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
+        }
+        dict set groups $group $item
+    }
+    return [dict values $groups]
+}
+
+set report $::env(REPORTS_DIR)/6_0_eco1_place_check.rpt
+set wanted all
+for {set round 1} {$round <= 40} {incr round} {
+    set bad [dict create]
+    foreach box [eco_group_boxes $wanted] {
+        drt::check_drc -box $box -output_file $report -marker_name ECO1_PLACE
+        set handle [open $report]
+        set sources {}
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+                set sources [split [string trim $text] " "]
+                continue
+            }
+            if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} continue
+            set held 0
+            foreach source $sources {
+                if {[string match net:* $source] && ![dict exists $rerouted_here [string range $source 4 end]]} {
+                    set held 1
+                }
+            }
+            if {!$held} continue
+            set x1 [expr {round($x1 * $eco_dbu)}]
+            set y1 [expr {round($y1 * $eco_dbu)}]
+            set x2 [expr {round($x2 * $eco_dbu)}]
+            set y2 [expr {round($y2 * $eco_dbu)}]
+            foreach inst $eco_added {
+                set cell [$inst getBBox]
+                if {[$cell xMin] <= $x2 && [$cell xMax] >= $x1 && [$cell yMin] <= $y2 && [$cell yMax] >= $y1} {
+                    dict set bad [$inst getName] $inst
+                    puts "eco1: [$inst getName] in a fault with [join $sources { and }]"
+                }
+            }
+        }
+        close $handle
+    }
+    puts "eco1: placement check round $round, [dict size $bad] new cells in faults with held wiring"
+    if {![dict size $bad]} break
+    # Keep 1 um on either side of a failed place clear as well
+    # Held wires run along the row, so the next site over mostly fails too.
+    set wanted {}
+    dict for {name inst} $bad {
+        set box [$inst getBBox]
+        dict lappend eco_blocked [$box yMin] [list [expr {[$box xMin] - $eco_dbu}] [expr {[$box xMax] + $eco_dbu}]]
+        lassign [eco_center $inst] x y
+        eco_place $inst [list $x $y]
+        lappend wanted [eco_group $inst]
+    }
+}
+if {[dict size $bad]} {
+    utl::error FLW 993 "eco1: [dict size $bad] new cells still in faults with held wiring"
+}
+foreach inst $eco_added {
+    eco_clear_fill $inst
 }
 puts "eco1: [llength $eco_added] cells added, [llength $eco_removed_fill] fill cells taken out"
 foreach inst $eco_added {

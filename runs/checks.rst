@@ -113,6 +113,14 @@ scripts/eco_summary.py         a folder without the six timing tables      ``eco
 compare_eco_timing.py          the shift FF table timed with the ICG       ``compare: FAIL shift/FF largest gap 5.64
                                Liberty as shipped, against the sign-off    ps over 42 rows``
                                run of release 1.0 (revision A)
+eco/apply.sh                   a copy whose rtl/xtc_peak_out.v has one     ``Hunk #2 FAILED at 24``, ``eco1: FAIL
+                               context line of the patch renamed           eco/tile_sequence.patch does not apply``,
+                                                                           exit 1
+patched bench (ECO 1)          the unpatched RTL, whose SEQ and RESTART    10 of 12 runs fail, first ``tile 0 pixel 0:
+                               are zero                                    SEQ 0 RESTART 0, expected SEQ 1 RESTART 1``
+eco/tile_sequence.tcl,         the first placement on revision B's         ``eco1: u_ingress.tile_start$_SDFF_PN0_ in
+placement check                database, fill spans alone (run             a fault with net:_32687_ and inst:...``,
+                               revb_eco1_2)                                the cell moved until no fault was left
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA

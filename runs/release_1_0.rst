@@ -46,9 +46,9 @@ takes the clock_trunk rule off every unchanged net while the router runs
 Attempt 2, commit 2351790
 -------------------------
 
-The clean checkout was built in ``/var/cache/xtc-rel/main`` (an empty
-``build/``), so sign-off's lock check, which compares with the project's
-home, was not applicable there. Both revisions were rebuilt to the same
+The clean checkout was built in a folder of its own away from the
+project's home, with an empty ``build/``, and sign-off's lock check was
+not applicable there. Both revisions were rebuilt to the same
 databases as in attempt 1 (the same final report figures), with 39
 minutes of detailed routing each.
 

@@ -2,8 +2,8 @@ release_1_0_1: both revisions signed off by one clean-checkout make signoff
 ===========================================================================
 
 Commit 56473d6 was cloned into an empty folder beside the project's home
-(``/work/rel101``, so that sign-off's lock check applies) and run from
-there, with an empty ``build/``::
+checkout (so that sign-off's lock check applies) and run from there, with
+an empty ``build/``::
 
     make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release
 

@@ -322,6 +322,25 @@ if {[llength $changed_nets]} {
         dict set changed $name 1
     }
 
+    # Leave nets with one pin unrouted
+    # A functional edit can leave an output with no load (the queue head's
+    # fields in ECO 1). Given to the router with its old guides, such a net
+    # got wires that shorted with the new net at its old load's pin.
+    set dangling {}
+    dict for {name flag} $changed {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            $net clearGuides
+            lappend dangling $name
+        }
+    }
+    foreach name $dangling {
+        dict unset changed $name
+    }
+    if {[llength $dangling]} {
+        puts "eco: [llength $dangling] changed nets keep one pin and are left unrouted"
+    }
+
     # Keep guides on the changed nets alone
     # The routed database still holds the flow's guides for every net, and
     # the detailed router reroutes each net that has guides. Left in place,
@@ -447,7 +466,7 @@ if {[llength $changed_nets]} {
         }
     }
     foreach name $rerouted {
-        if {![dict exists $changed $name]} { puts "eco: rerouted unchanged net $name" }
+        if {![dict exists $changed $name] && $name ni $dangling} { puts "eco: rerouted unchanged net $name" }
     }
     if {![design_is_routed]} {
         utl::error FLW 961 "eco: the design has unrouted nets after detailed routing"
