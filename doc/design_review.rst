@@ -209,10 +209,11 @@ against the specification and the RTL, and the plan was changed as listed.
        that the ECO changes are counted as rerouted, so a bound of 0 fails
        every correct run.
      - medium
-     - Fill is left to the frozen placement check, with the fill cells
-       under except. The goals are cells_added at most 100, cells_moved 0,
-       and nets_rerouted at most the number of nets that the ECO script
-       reports as changed.
+     - Fill is left to the frozen placement check, which counts no fill
+       cell as a change, so the fill needs no except entry (an entry that
+       matches no change fails). The goals are cells_added at most 100,
+       cells_moved 0, and nets_rerouted at most the number of nets that the
+       ECO script reports it routes.
      - The goals of signoff/xtc_revb_eco1.toml, and the ECO script's
        changed-net report in the run record.
    * - E5

@@ -343,19 +343,24 @@ a hold buffer, and each scan output is driven by a buffer of its own. The
 lengths below were traced from the routed databases by the scan flush test
 (``tests/scan/run.sh final``), which passed on all eight chains.
 
-=====  ========  ============  ============  ===========
-Chain  Clock     Flops         Flops         Output
-                 reva_route_6  revb_route_1
-=====  ========  ============  ============  ===========
-0      clk_core  839           839           inverted
-1      clk_core  839           839           inverted
-2      clk_core  839           839           inverted
-3      clk_core  839           839           inverted
-4      clk_core  839           839           inverted
-5      clk_core  839           839           inverted
-6      clk_core  834           834           true
-7      pclk      85            85            inverted
-=====  ========  ============  ============  ===========
+=====  ========  ============  ============  ============  ===========
+Chain  Clock     Flops         Flops         Flops         Output
+                 reva_route_6  revb_route_1  revb_eco1_2
+=====  ========  ============  ============  ============  ===========
+0      clk_core  839           839           839           inverted
+1      clk_core  839           839           839           inverted
+2      clk_core  839           839           839           inverted
+3      clk_core  839           839           840           inverted, true with ECO 1
+4      clk_core  839           839           839           inverted
+5      clk_core  839           839           839           inverted
+6      clk_core  834           834           844           true
+7      pclk      85            85            85            inverted
+=====  ========  ============  ============  ============  ===========
+
+ECO 1 adds one flop to chain 3 (the tile start, beside the ingress
+registers) and ten to chain 6 (the count and the restart flag, beside the
+peak output), ahead of the nearest scan flop of their units. Chain 3 then
+returns what was shifted in.
 
 The reset synchronizers are not on any chain. Only shift is verified, and
 no capture procedure or test patterns are delivered with the block.

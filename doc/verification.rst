@@ -75,6 +75,12 @@ run_minimum_gates.sh            none                    on each final netlist
 tests/idle/run_idle_gates.sh    idle_gates              after both revisions
 tests/scan/run.sh               none                    on each routed database
 model/test_model.py             model                   none
+12 patched bench runs, RTL      eco1_function           xtc_revb_eco1: bench,
+                                                        coverage, mutants
+12 patched bench runs,          none                    xtc_revb_eco1: gatesim
+netlists
+patched model/test_model.py     eco1_function           none
+RTL tests on the patched copy   none                    in signoff-revb-eco1
 ==============================  ======================  ===============================
 
 CI's signoff_function step runs ``signoff run signoff/xtc_reva.toml --only

@@ -446,6 +446,10 @@ foreach step {1 2} {
 }
 
 # East: tile sequence count
+# The count's flip-flops keep the bus escapes of the names that synthesis
+# gives registers (tile_sequence\[0\]), as the design's other registers do.
+# Without them the SPEF writer and the timer read the index as a bus bit,
+# and the flip-flops' parasitics were not annotated.
 # k is the inverted carry into each bit. The count's QN outputs feed the
 # inverters ahead of the output buffers of pk_data[31:23].
 set reset_east [eco_nearest_tree_net $reset_tree 1 $east]
@@ -461,7 +465,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
         eco_cell eco1_sequence_carry$bit OR2x2_ASAP7_75t_R [list A $carry_n B $count_n Y eco1_sequence_carry${bit}_y]
         set carry_n [eco_net eco1_sequence_carry${bit}_y]
     }
-    lappend count_flops [list "u_peak_out.tile_sequence\[$bit\]\$_SDFFE_PN0P_" [eco_net eco1_sequence_d$bit] \
+    lappend count_flops [list "u_peak_out.tile_sequence\\\[$bit\\\]\$_SDFFE_PN0P_" [eco_net eco1_sequence_d$bit] \
         [eco_clock_net $east_clocks $east] $count_n]
 }
 

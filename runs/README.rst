@@ -5,7 +5,9 @@ Each run that decided something has a record beside this table. Figures
 at global placement are at the slow corner, before design repair, and rest
 on the typical-only SRAM timing views with a 10% derate, so they are
 estimates. Figures at GDS are the flow's final report at the slow corner;
-sign-off's own figures are in the records and in signoff.csv. A dash means
+sign-off's own figures are in the records and in signoff.csv. The ECO 1
+rows give the post-route ECO stage's timing, taken as sign-off times (setup
+at SS, hold at FF, both modes). A dash means
 the stage was not reached or the figure was not read.
 
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
@@ -28,6 +30,9 @@ reva_route_7   A    GDS           +17.2       0.0       +29.6      0         0  
 revb_route_2   B    GDS           +16.6       0.0       +24.1      0         0                            --
 reva_route_8   A    GDS           +27.2       0.0       +32.2      0         0                            47.6%
 revb_route_3   B    GDS           +26.6       0.0       +24.1      0         0                            --
+revb_eco1_1    B    ECO 1 route   --          --        --         --        5 router, 21 splice faults   --
+revb_eco1_2    B    ECO 1 GDS     +19.6       0.0       +3.0       --        0 after 5 attempts           --
+revb_eco1_3    B    ECO 1 GDS     +19.6       0.0       +3.5       --        0                            --
 release_1_0    A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
 release_1_0    B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
 reva_eco_2     A    ECO           +22.0       0.0       +30.7      --        0 (sign-off routing pass)    --
@@ -78,4 +83,11 @@ Records
 - release_1_0_1.rst: the clean-checkout ``make signoff`` of release 1.0.1,
   with the verdict lines of both levels and every own check, and the time
   of each stage.
+- revb_eco1_1.rst: the first ECO 1 edit, on an older database, whose new
+  cells shorted with held wiring.
+- revb_eco1_2.rst: ECO 1 on revision B's release database, the splice
+  check's stale router copy, the attempts that freed held nets, and the
+  crossing's path.
+- revb_eco1_3.rst: ECO 1 with escaped register names, the database for the
+  release, with sign-off's frozen figures against the ECO's goals.
 - checks.rst: each check of the project's own and the bad input it failed on.

@@ -108,6 +108,8 @@ fi
 # in the next attempt, as the next attempt starts from the base again.
 # ECO_ACCESS_PINS can give the pins of an earlier stop up front.
 # A held net in a rule fault next to a changed net is freed the same way.
+# ECO_ATTEMPTS sets the number of attempts (3), and ECO_FREE_SEED names a
+# file of nets to free from the start, from an earlier run's attempts.
 pins=$results/6_0_eco_access_pins.txt
 free=$results/6_0_eco_free_nets.txt
 : >"$pins"
@@ -115,7 +117,11 @@ free=$results/6_0_eco_free_nets.txt
 if [ -n "${ECO_ACCESS_PINS:-}" ]; then
     cp "$ECO_ACCESS_PINS" "$pins"
 fi
-for attempt in 1 2 3; do
+if [ -n "${ECO_FREE_SEED:-}" ]; then
+    cp "$ECO_FREE_SEED" "$free"
+fi
+attempts=${ECO_ATTEMPTS:-3}
+for attempt in $(seq 1 "$attempts"); do
     echo "eco: attempt $attempt"
     if flow "$variant" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
         ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_FREE_NETS="$free" ECO_EDIT="$edit" \
@@ -124,9 +130,10 @@ for attempt in 1 2 3; do
     fi
     found=$(cat "$logs/6_0_eco_$attempt.log" "$logs/6_0_eco_route.log" 2>/dev/null \
         | sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p')
-    faulty=$(sed -n 's/^eco: held net \([^ ]*\) breaks a rule next to a changed net$/\1/p' \
+    faulty=$(sed -n -e 's/^eco: held net \([^ ]*\) breaks a rule next to a changed net$/\1/p' \
+        -e 's/^eco: held net \([^ ]*\) runs by a fault between changed nets$/\1/p' \
         "$logs/6_0_eco_$attempt.log")
-    if { [ -z "$found" ] && [ -z "$faulty" ]; } || [ "$attempt" = 3 ]; then
+    if { [ -z "$found" ] && [ -z "$faulty" ]; } || [ "$attempt" = "$attempts" ]; then
         echo "eco: FAIL attempt $attempt, see $logs/6_0_eco_$attempt.log"
         exit 1
     fi

@@ -9,13 +9,14 @@ results = "build/eco1/work/results/asap7/xtc/eco"
 [frozen]
 start = "build/revb/results/asap7/xtc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Sign-off counts no fill cell as a change, and an entry that matches no
+# change fails, so the fill that the ECO takes out is not listed.
 except = [
     "u_ingress.tile_start*",
     "u_peak_out.tile_sequence*",
     "u_peak_out.restart*",
-    "FILLER*",
 ]
-reason = "the ECO adds the tile-start, tile-sequence and restart flops on existing clk_core leaves, and takes out the fill cells where its new cells go"
+reason = "the ECO adds the tile-start, tile-sequence and restart flip-flops on existing clk_core leaves"
 
 # ECO targets
 [[goal]]
@@ -25,6 +26,13 @@ max = 100
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The ECO script's count of nets that it routes (runs/revb_eco1_2.rst):
+# "eco: routing 100 nets around held wiring", 84 nets whose pins changed
+# and 16 held nets freed after rule faults next to them
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 # Power at sustained load
 [power]

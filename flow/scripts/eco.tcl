@@ -299,7 +299,7 @@ if {[llength $changed_nets] && [info exists ::env(ECO_FREE_NETS)] && [file exist
     set handle [open $::env(ECO_FREE_NETS)]
     foreach name [split [read $handle] "\n"] {
         set name [string trim $name]
-        if {$name eq "" || [dict exists $changed $name] || $name in $access_nets} continue
+        if {$name eq "" || [string match "#*" $name] || [dict exists $changed $name] || $name in $access_nets} continue
         if {[$block findNet $name] eq "NULL"} {
             utl::error FLW 970 "eco: no net $name to free"
         }
@@ -427,32 +427,96 @@ if {[llength $changed_nets]} {
         }
     }
     close $handle
-    drt::check_drc -box $box -output_file $reports/6_0_eco_check.rpt -marker_name ECO_CHECK
+    set check_odb $objects/6_0_eco_spliced.odb
+    write_db $check_odb
+    file delete -force $reports/6_0_eco_check.rpt
+    set check_log $::env(LOG_DIR)/6_0_eco_check.log
+    if {[catch {exec env ECO_CHECK_ODB=$check_odb ECO_CHECK_BOX=$box ECO_CHECK_REPORT=$reports/6_0_eco_check.rpt \
+            openroad -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/eco_check.tcl \
+            >$check_log 2>@1} message] || ![file exists $reports/6_0_eco_check.rpt]} {
+        utl::error FLW 971 "eco: the rule check of the spliced design failed, see $check_log"
+    }
+    file delete -force $check_odb
     set freed {}
     set faults 0
+    set inner {}
     set handle [open $reports/6_0_eco_check.rpt]
     set kind ""
+    set names {}
     while {[gets $handle line] >= 0} {
         if {[regexp {^violation type: (.*)$} $line -> kind]} continue
-        if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-        # Split by hand, since a list read would drop the escapes of bus names
-        set names {}
-        foreach word [split [string trim $sources] " "] {
-            if {[string match net:* $word]} { lappend names [string range $word 4 end] }
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            # Split by hand, since a list read would drop the escapes of bus names
+            set names {}
+            foreach word [split [string trim $sources] " "] {
+                if {[string match net:* $word]} { lappend names [string range $word 4 end] }
+            }
+            continue
         }
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} continue
         set touched [lmap name $names { if {![dict exists $changed $name]} continue; set name }]
         if {![llength $touched]} continue
         incr faults
         puts "eco: fault $kind between [join $names { and }]"
+        set held 0
         foreach name $names {
-            if {![dict exists $changed $name] && $name ni $freed} {
-                lappend freed $name
-                puts "eco: held net $name breaks a rule next to a changed net"
+            if {![dict exists $changed $name]} {
+                set held 1
+                if {$name ni $freed} {
+                    lappend freed $name
+                    puts "eco: held net $name breaks a rule next to a changed net"
+                }
             }
+        }
+        if {!$held} {
+            set dbu [$block getDefUnits]
+            lappend inner [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
         }
     }
     close $handle
     puts "eco: $faults faults on changed nets in the check over $box"
+
+    # Free the held wiring around faults between changed nets
+    # A fault between two changed nets is one that the router could not
+    # clear among the held wires. Held nets with a wire within 0.5 um of it
+    # are named from the patched DEF, and the driver frees them too.
+    if {[llength $inner]} {
+        set margin [expr {[$block getDefUnits] / 2}]
+        set handle [open $objects/6_0_eco_patched.def]
+        set in_nets 0
+        set net_name ""
+        while {[gets $handle line] >= 0} {
+            if {!$in_nets} {
+                if {[regexp {^NETS } $line]} { set in_nets 1 }
+                continue
+            }
+            if {[regexp {^END NETS} $line]} break
+            if {[regexp {^\s*- (\S+)} $line -> name]} {
+                set net_name $name
+            }
+            if {$net_name eq "" || [dict exists $changed $net_name] || $net_name in $freed} continue
+            set last {}
+            foreach {-> x y} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)} $line] {
+                if {$x eq "*"} { set x [lindex $last 0] }
+                if {$y eq "*"} { set y [lindex $last 1] }
+                if {![llength $last]} { set last [list $x $y] }
+                lassign $last lx ly
+                foreach fault $inner {
+                    lassign $fault fx1 fy1 fx2 fy2
+                    if {min($lx, $x) <= $fx2 + $margin && max($lx, $x) >= $fx1 - $margin &&
+                        min($ly, $y) <= $fy2 + $margin && max($ly, $y) >= $fy1 - $margin} {
+                        lappend freed $net_name
+                        puts "eco: held net $net_name runs by a fault between changed nets"
+                        break
+                    }
+                }
+                if {$net_name in $freed} break
+                set last [list $x $y]
+            }
+        }
+        close $handle
+    }
     set markers_after [expr {$markers_after + $faults}]
     if {[llength $freed]} {
         utl::error FLW 969 "eco: [llength $freed] held nets break rules next to changed nets"

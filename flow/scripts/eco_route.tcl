@@ -176,7 +176,11 @@ puts "eco_route: $held nets held as $boxes special shapes in [expr {[clock secon
 set vias_before [llength [$block getVias]]
 read_guides $::env(ECO_ROUTE_GUIDES)
 set_thread_count $::env(ECO_ROUTE_THREADS)
-detailed_route -verbose 1
+# Stop after 20 iterations
+# A violation among held wires is one that the router cannot clear, and
+# runs of ECO 1 held 2 violations from the third iteration to the 64th.
+# The ECO script then frees the held wiring around it for the next attempt.
+detailed_route -verbose 1 -droute_end_iter 20
 set markers [detailed_route_num_drvs]
 puts "eco_route: router violations $markers"
 

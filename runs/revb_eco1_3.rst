@@ -1,0 +1,51 @@
+revb_eco1_3: ECO 1 with escaped register names, the database for the release
+============================================================================
+
+Run revb_eco1_2 repeated with the count's flip-flops named
+``u_peak_out.tile_sequence\[N\]$_SDFFE_PN0P_``, as synthesis names bus
+bits of registers, and with the 16 nets that revb_eco1_2's attempts freed
+given up front (now ``eco/free_nets.txt``). Scripts of the commit that adds
+``eco/free_nets.txt``, at 7 threads, on revision B's release database.
+
+The edit and the placement check went as in revb_eco1_2 (48 cells, 56 fill
+cells taken out, the placement check clear after 15 rounds), and the first
+attempt routed clean::
+
+    eco: routing 100 nets around held wiring
+    eco_route: router violations 0
+    eco: 0 faults on changed nets in the check over 42180 44460 232560 161880
+    eco: 84 nets changed, 16 freed for pin access or rule faults, 100 rerouted, at most 110 allowed
+
+The timer now reads every SPEF entry of the new flip-flops. The repair
+pass timed the result and found nothing to repair:
+
+=============  ====================  ====================
+Mode, corner   Setup (ps)            Hold (ps)
+=============  ====================  ====================
+func SS        +19.6                 +27.8
+func TT        +197.4                +14.0
+func FF        +258.7                +3.5
+shift SS       +4,665.8              +27.8
+shift TT       +4,768.1              +14.0
+shift FF       +4,823.4              +3.5
+=============  ====================  ====================
+
+Slew, capacitance and fanout had no violation at any corner or mode.
+
+Sign-off on this database, one run of the checks below
+(``signoff run signoff/xtc_revb_eco1.toml --only
+frozen,goals,equiv,structure,parasitics``)::
+
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  frozen       7 of 7 items passed, 111 s
+            note: clock_tree: frozen.except allows 11 changes
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  parasitics   3 of 3 items passed, 226 s
+
+with the frozen figures cells_added 48, cells_moved 0, cells_removed 0,
+cells_resized 0 and nets_rerouted 100, against goals of 100, 0 and 100.
+The goals on bench_tile_cycles and die_area_um2 had no figure in that run,
+which measured neither. A first run of frozen listed the fill pattern under
+except and failed (``frozen.except names that match no change:
+FILLER*``), since sign-off counts no fill cell, so the pattern was taken
+out.

@@ -9,14 +9,27 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 
 ![Revision A routed, M2 to M7 (release_1_0_1)](runs/pictures/release_1_0_1_reva.png)
 
-**Status: both revisions are signed off.** Release 1.0.1 was run from a
-clean checkout of commit 56473d6, with an empty `build/`, by `make
-signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record
-runs/release_1_0_1.rst). The command exited 0: sign-off gave SIGNOFF PASS
-for xtc_reva and for xtc_revb, each through the post-route ECO stage, which
-found nothing to repair and handed the routed database on, and every own
-check passed. No step was run by hand. `signoff/pending` lists nothing. The
-RTL is frozen at commit 17da686.
+**Status.** Revisions A and B are signed off by release 1.0.1, run from a
+clean checkout of commit 56473d6, with an empty `build/`, by `make signoff
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record runs/release_1_0_1.rst).
+The command exited 0 with SIGNOFF PASS for xtc_reva and xtc_revb and every
+own check passing, no step by hand. The RTL is frozen at commit 17da686.
+
+Revision B takes ECO 1 (the tile sequence number and restart flag on the
+peak stream) as a script on its release database, at the level
+xtc_revb_eco1. On the ECO's database of run revb_eco1_3, sign-off's frozen
+check and the ECO's goals pass (48 cells added, none moved, 100 nets
+rerouted, against 100, 0 and 100), as do equivalence with the patched RTL,
+structure and parasitics, and the clock, pin, SLVT, scan, minimum-reset and
+patched RTL tests (runs/revb_eco1_3.rst). xtc_revb_eco1 is not signed off
+until release 1.1, which builds and signs off all three levels from one
+clean checkout, has passed (runs/release_1_1.rst).
+
+Commits after 56473d6 that change scripts are not covered by release
+1.0.1: the post-route ECO stage (c8711d0, and the ECO 1 commits, which
+change how it routes and checks changed nets), the sign-off configurations
+(the design description moved out of the shared part), and the reset and
+idle-gate tests (a design description of their own).
 
 ## Targets and results
 
@@ -86,11 +99,12 @@ positions, and the agreement of the ECO stage's timing with sign-off's.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and unit tests, four-state reset checks, the idle clock-gate check, `signoff run --only lock,design,bench,coverage,mutants`, revision A through global placement with its floorplan, size and early sign-off checks, and revision B's floorplan (from revision A's netlist) with its pin check, side by side |
+| `make ci` | The test command: model and unit tests, four-state reset checks, the idle clock-gate check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patch on a copy with its model tests, vectors and `signoff run signoff/xtc_revb_eco1.toml --only lock,design,bench`, revision A through global placement with its floorplan, size and early sign-off checks, and revision B's floorplan (from revision A's netlist) with its pin check, side by side |
 | `make final`, `make revb-final` | Each revision to GDS in `build/reva` and `build/revb` |
 | `make eco`, `make revb-eco` | The post-route ECO stage: times the routed database at every corner and mode as sign-off does, hands it on unchanged when nothing misses, and otherwise repairs it and routes only the changed nets around the held wiring, into the eco variant |
-| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; `SIGNOFF_FLAGS=--release` for a release |
-| `make handoff`, `make revb-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
+| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; ECO 1 and its level xtc_revb_eco1 with the same checks (and the RTL tests on the patched copy), beside revision B's checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make revb-eco1` | ECO 1 of revision B: applies `eco/tile_sequence.patch` to a copy in `build/eco1/src`, synthesizes it with the frozen settings, edits revision B's database from the ECO stage with `eco/tile_sequence.tcl` in the post-route ECO stage, and repairs the result there if it misses |
+| `make handoff`, `make revb-handoff`, `make revb-eco1-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
