@@ -61,7 +61,48 @@ and 5% OCV.
 | Pin positions against revision A (check_pins.tcl) | west and north exact, east in order | | pass, 170 of 170 |
 | Bench (11 runs), coverage, mutants, gate-level bench, equivalence, crossings | pass | pass | pass |
 
+## Revision B with ECO 1
+
+ECO 1 fills SEQ (pk_data[31:23]) and RESTART (pk_data[55]) of every peak
+beat in revision B (interface specification, Tile sequence). It keeps
+revision B's targets (the locked limits of xtc_revb_eco1 equal
+xtc_revb's) and adds goals of its own on what it changes. Figures are from
+runs revb_eco1_2 and revb_eco1_3 on revision B's release database: sign-off
+runs of the checks named, the ECO stage's timing sessions (one corner and
+mode each, as sign-off times) and the own scripts. The whole sign-off run
+of the level is release 1.1's.
+
+| Target | Limit | Result |
+|---|---|---|
+| Cells added (sign-off frozen figure) | 100 at most | 48 (revb_eco1_3) |
+| Start cells moved or removed | 0 | 0, 0 (revb_eco1_3) |
+| Nets rerouted | 100, the nets that the ECO script routes (84 changed, 16 freed) | 100 (revb_eco1_3) |
+| Ports, pins, pin order, outline, placement, clock tree unchanged | frozen | pass, 11 flip-flops listed under except (revb_eco1_3) |
+| Equivalence with the patched RTL's synthesis | pass | pass (revb_eco1_3) |
+| Setup and hold, both modes, SS/TT/FF | slack >= 0 | +19.6 ps, +3.5 ps (ECO stage, revb_eco1_3) |
+| Crossing from the tile start to the count (SS) | slack >= 0, 320 ps transition | +296.3 ps, 100.3 ps (revb_eco1_3) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation (ECO stage, revb_eco1_3) |
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 (patched bench) |
+| Clock insertion, skew (check_clock.tcl, SS) | 350 ps, 80 ps | 262.6 ps, 41.9 ps (revb_eco1_3) |
+| SLVT share (check_slvt.tcl) | 28% at most | 11.98% of 48,929 cells (revb_eco1_3) |
+| Scan shift, eight chains | every chain flushes | pass; chain 3 840 flops, chain 6 844 (revb_eco1_3) |
+| Pin positions against revision A | as revision B | pass (revb_eco1_3) |
+| Minimum-length resets on the final netlist, four-state, idle gates on the patched RTL | pass | pass (revb_eco1_3) |
+| Bench (12 runs), patched RTL | pass | pass, 16 of 16 items |
+
 ## Known weaknesses
+
+- ECO 1 leaves in the layout the 40 queue flip-flops that carried the
+  zeros of SEQ and RESTART, now unread (equivalence passes, since they
+  reach no output). Removing them would move start cells.
+- The post-route ECO stage routes changed nets around held wiring that the
+  router holds to fewer rules than its own, so the spliced result is
+  checked again and each attempt frees the held nets in a fault. On
+  revision B's release database ECO 1 took five attempts of about 12
+  minutes, and the 16 nets that they freed are freed up front
+  (`eco/free_nets.txt`). On another database the attempts find their own.
+- The goal on rerouted nets is the count of the run on the release
+  database (100), written into the configuration by hand.
 
 - The ECO stage has routed only one real repair (run reva_eco_2, the
   scan_mode slew miss of run reva_route_6): 20 nets changed, no unchanged
