@@ -49,3 +49,20 @@ which measured neither. A first run of frozen listed the fill pattern under
 except and failed (``frozen.except names that match no change:
 FILLER*``), since sign-off counts no fill cell, so the pattern was taken
 out.
+
+The crossing
+------------
+
+With every SPEF entry read, the crossing from the tile start to the count
+(``eco/crossing_path.tcl``, SS, func; full report in
+``runs/excerpts/revb_eco1_3_crossing.txt``) has +296.3 ps of setup slack
+at the count's top bit, +196.5 ps of hold slack at its bottom bit, and
+100.3 ps of transition at worst, at the first repeater's input.
+
+Pictures
+--------
+
+``runs/pictures/revb_eco1_3_east.png`` shows M1 to M7 over the count and
+its gates (218 to 236 um by 76 to 90 um), and
+``runs/pictures/revb_eco1_3_west.png`` the ingress registers with the tile
+start's gates and flip-flop (124 to 150 um by 100 to 116 um).
