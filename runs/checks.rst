@@ -118,9 +118,15 @@ eco/apply.sh                   a copy whose rtl/xtc_peak_out.v has one     ``Hun
                                                                            exit 1
 patched bench (ECO 1)          the unpatched RTL, whose SEQ and RESTART    10 of 12 runs fail, first ``tile 0 pixel 0:
                                are zero                                    SEQ 0 RESTART 0, expected SEQ 1 RESTART 1``
+flow/scripts/eco.tcl,          an attempt of run revb_eco1_2 whose splice  ``eco: held net _02144_ runs by a fault
+faults between changed nets    check, still in the ECO session, listed     between changed nets``, 11 such nets,
+                               faults between changed nets                 FLW-0969
 eco/tile_sequence.tcl,         the first placement on revision B's         ``eco1: u_ingress.tile_start$_SDFF_PN0_ in
 placement check                database, fill spans alone (run             a fault with net:_32687_ and inst:...``,
                                revb_eco1_2)                                the cell moved until no fault was left
+flow/scripts/eco_check.tcl     spliced routing of revb_eco1_2 with one      ``eco: fault Corner Spacing between
+                               held net in a corner-spacing fault           _01101_ and _01102_``, FLW-0969
+                               (attempt 4)
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA
