@@ -53,10 +53,13 @@ Faults between two changed nets
 -------------------------------
 
 The router held 2 violations from its third iteration to its 64th (1,248
-s). With the check fixed they showed as faults between changed nets, which
-freeing a neighbour named in the fault cannot clear. The ECO script now
+s), so the routing session now stops after 20 iterations. With the check
+in a session of its own, the first attempt listed 11 faults, each with a
+held net, which the next attempt freed. A fault between two changed nets
+cannot be cleared by freeing a net that it names, so the ECO script now
 also frees every held net with a wire within 0.5 um of such a fault, read
-from the patched DEF, and the routing session stops after 20 iterations.
+from the patched DEF. The stale check above listed such faults and freed
+11 nets that way; none occurred in the attempts below.
 
 Attempts
 --------
