@@ -127,8 +127,7 @@ On the views of run reva_route_7 the check passes, with every arc within
 in each shift model). On those of run revb_route_2 it passes within 0.96 ps,
 and on the views of revision B with ECO 1 (run revb_eco1_3, ``make
 revb-eco1-handoff``, 12 minutes) within 0.68 ps (922 comparisons in each
-func model and 105 in each shift model, where the new fields' flip-flops
-add clock-to-output arcs on pk_data[31:23] and pk_data[55]).
+func model and 105 in each shift model).
 ``make handoff`` takes about 18 minutes, most of it in the six model
 sessions, which time the outputs at seven loads each. ``make
 check-handoff`` and ``make revb-check-handoff`` repeat the check alone on
