@@ -131,6 +131,19 @@ lock,design,bench``. The whole sign-off run of xtc_revb_eco1 in ``make
 signoff`` adds coverage, mutants and the gate-level runs on the patched
 RTL and on the ECO's final netlist.
 
+On the ECO's database of run revb_eco1_3, the whole sign-off run of
+xtc_revb_eco1 (not with --release) gave SIGNOFF PASS with 30 checks
+passed, among them bench (16 of 16 items), coverage, gatesim on the
+patched synthesis and the ECO's netlist, and mutants: 27 of 30 caught in
+all modules and 19 of 20 in control logic. The survivors are mutants 0,
+11 and 109 of the frozen RTL (below) and mutant 5, the ingress drain term
+of the processing clock enable stuck at 1, which keeps the processing
+clock running while idle. Like mutant 4 of the frozen RTL it cannot be
+seen at the ports. ``tests/idle/run_idle_gates.sh``, run on a copy of the
+patched RTL with mutant 5 applied by hand, fails with 2,000 processing
+clock edges in each idle window, and that test runs on the patched RTL in
+``make signoff``.
+
 Weaknesses of the patched checks:
 
 - A discard shows only through the next good tile, and the one or two

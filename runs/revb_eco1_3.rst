@@ -66,3 +66,31 @@ Pictures
 its gates (218 to 236 um by 76 to 90 um), and
 ``runs/pictures/revb_eco1_3_west.png`` the ingress registers with the tile
 start's gates and flip-flop (124 to 150 um by 100 to 116 um).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/xtc_revb_eco1.toml -D results=<the ECO's results>``
+on this database, 5 threads, without --release::
+
+    PASS  frozen       7 of 7 items passed, 196 s
+    PASS  lvs          7 of 7 items passed, 387 s
+    PASS  slack        42 of 42 items passed, 397 s
+    PASS  equiv        6 of 6 items passed, 504 s
+    PASS  routing      6 of 6 items passed, 888 s
+    PASS  bench        16 of 16 items passed, 894 s
+    PASS  power        4 of 4 items passed, 1622 s
+    PASS  ir           2 of 2 items passed, 1962 s
+    PASS  mutants      2 of 2 items passed, 2881 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xtc_revb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup slack +19.6 ps and hold slack +3.5 ps, as the ECO stage timed them.
+Mutants: 27 of 30 and 19 of 20 caught, survivors 0, 5, 11 and 109 (see the
+verification notes). The own scripts on the same database: clock PASS
+(insertion 262.6 ps, skew 41.9 ps), pins PASS, SLVT 11.98% PASS, SCAN PASS
+(chain 3 840 flops and true, chain 6 844 flops), MINIMUM RESET GATES PASS,
+eco-timing PASS (largest gap 0.01 ps), macro PASS, and on the patched RTL
+FOURSTATE, MINIMUM RESET and IDLE GATES PASS. The idle power of the level
+was not run on this database.

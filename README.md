@@ -19,11 +19,12 @@ Revision B takes ECO 1 (the tile sequence number and restart flag on the
 peak stream) as a script on its release database, at the level
 xtc_revb_eco1. On the ECO's database of run revb_eco1_3, sign-off's frozen
 check and the ECO's goals pass (48 cells added, none moved, 100 nets
-rerouted, against 100, 0 and 100), as do equivalence with the patched RTL,
-structure and parasitics, and the clock, pin, SLVT, scan, minimum-reset and
-patched RTL tests (runs/revb_eco1_3.rst). xtc_revb_eco1 is not signed off
-until release 1.1, which builds and signs off all three levels from one
-clean checkout, has passed (runs/release_1_1.rst).
+rerouted, against 100, 0 and 100), and a whole sign-off run gave SIGNOFF
+PASS with 30 checks passed; the clock, pin, SLVT, scan, minimum-reset, ECO
+timing, macro power and patched RTL tests pass there too
+(runs/revb_eco1_3.rst). The level is signed off only by release 1.1, which
+builds and signs off all three levels from one clean checkout
+(runs/release_1_1.rst).
 
 Commits after 56473d6 that change scripts are not covered by release
 1.0.1: the post-route ECO stage (c8711d0, and the ECO 1 commits, which
@@ -69,8 +70,9 @@ revision B's targets (the locked limits of xtc_revb_eco1 equal
 xtc_revb's) and adds goals of its own on what it changes. Figures are from
 runs revb_eco1_2 and revb_eco1_3 on revision B's release database: sign-off
 runs of the checks named, the ECO stage's timing sessions (one corner and
-mode each, as sign-off times) and the own scripts. The whole sign-off run
-of the level is release 1.1's.
+mode each, as sign-off times) and the own scripts. A whole sign-off run of
+the level on revb_eco1_3's database gave SIGNOFF PASS (30 checks passed,
+without --release).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -88,7 +90,10 @@ of the level is release 1.1's.
 | Scan shift, eight chains | every chain flushes | pass; chain 3 840 flops, chain 6 844 (revb_eco1_3) |
 | Pin positions against revision A | as revision B | pass (revb_eco1_3) |
 | Minimum-length resets on the final netlist, four-state, idle gates on the patched RTL | pass | pass (revb_eco1_3) |
-| Bench (12 runs), patched RTL | pass | pass, 16 of 16 items |
+| Bench (12 runs), coverage, mutants, gate-level bench, equivalence, crossings, patched RTL | pass | pass; mutants 27 of 30 and 19 of 20 (revb_eco1_3) |
+| Sign-off, whole run | SIGNOFF PASS | PASS, 30 checks pass (revb_eco1_3, without --release) |
+| ECO stage timing against sign-off (check_eco_timing.sh) | within 1 ps | pass, largest gap 0.01 ps (revb_eco1_3) |
+| Macro power (check_macro_power.py) | 18 macros | pass (revb_eco1_3) |
 
 ## Known weaknesses
 
@@ -117,8 +122,9 @@ of the level is release 1.1's.
   (commit c8711d0); on a clean database the stage routes nothing, so the
   release did not depend on it.
 - Mutant 4 (the processing clock running while idle) survives sign-off's
-  mutants check, because the bench may not look inside the block.
-  `tests/idle/run_idle_gates.sh` catches it, outside sign-off.
+  mutants check, because the bench may not look inside the block, and so
+  does mutant 5 of ECO 1's patched RTL, of the same kind.
+  `tests/idle/run_idle_gates.sh` catches both, outside sign-off.
 - An access whose setup phase falls on the first pclk edge after presetn
   rises takes one more wait state, because of the APB reset synchronizer.
   test=reset_overlap found it on the frozen RTL, and the interface
