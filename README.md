@@ -9,34 +9,25 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 
 ![Revision A routed, M2 to M7 (release_1_0_1)](runs/pictures/release_1_0_1_reva.png)
 
-**Status.** Revisions A and B are signed off by release 1.0.1, run from a
-clean checkout of commit 56473d6, with an empty `build/`, by `make signoff
-SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record runs/release_1_0_1.rst).
-The command exited 0 with SIGNOFF PASS for xtc_reva and xtc_revb and every
-own check passing, no step by hand. The RTL is frozen at commit 17da686.
+**Status: all three levels are signed off.** Release 1.1 was run from a
+clean checkout of commit 951d97a, with an empty `build/`, by `make signoff
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record runs/release_1_1.rst). The
+command exited 0 after 2 hours 41 minutes: sign-off gave SIGNOFF PASS for
+xtc_reva, xtc_revb and xtc_revb_eco1 (revision B with ECO 1, the tile
+sequence number and restart flag on the peak stream, made by script on
+revision B's database), and every own check passed on each, with no step
+run by hand. `signoff/pending` lists nothing. The RTL is frozen at commit
+17da686, and ECO 1's RTL change is the patch in `eco/`.
 
-Revision B takes ECO 1 (the tile sequence number and restart flag on the
-peak stream) as a script on its release database, at the level
-xtc_revb_eco1. On the ECO's database of run revb_eco1_3, sign-off's frozen
-check and the ECO's goals pass (48 cells added, none moved, 100 nets
-rerouted, against 100, 0 and 100), and a whole sign-off run gave SIGNOFF
-PASS with 30 checks passed; the clock, pin, SLVT, scan, minimum-reset, ECO
-timing, macro power and patched RTL tests pass there too
-(runs/revb_eco1_3.rst). The level is signed off only by release 1.1, which
-builds and signs off all three levels from one clean checkout
-(runs/release_1_1.rst).
-
-Commits after 56473d6 that change scripts are not covered by release
-1.0.1: the post-route ECO stage (c8711d0, and the ECO 1 commits, which
-change how it routes and checks changed nets), the sign-off configurations
-(the design description moved out of the shared part), and the reset and
-idle-gate tests (a design description of their own).
+Commits after 951d97a change records and documents only; none changes a
+script that the release ran.
 
 ## Targets and results
 
-Figures are from the release 1.0.1 run of commit 56473d6. Sign-off times
-both modes at the slow, typical and fast corners with extracted parasitics
-and 5% OCV.
+Figures are from the release 1.0.1 run of commit 56473d6, which release
+1.1 repeated with the same databases and figures for both revisions.
+Sign-off times both modes at the slow, typical and fast corners with
+extracted parasitics and 5% OCV.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -68,11 +59,11 @@ ECO 1 fills SEQ (pk_data[31:23]) and RESTART (pk_data[55]) of every peak
 beat in revision B (interface specification, Tile sequence). It keeps
 revision B's targets (the locked limits of xtc_revb_eco1 equal
 xtc_revb's) and adds goals of its own on what it changes. Figures are from
-runs revb_eco1_2 and revb_eco1_3 on revision B's release database: sign-off
-runs of the checks named, the ECO stage's timing sessions (one corner and
-mode each, as sign-off times) and the own scripts. A whole sign-off run of
-the level on revb_eco1_3's database gave SIGNOFF PASS (30 checks passed,
-without --release).
+run revb_eco1_3 on revision B's release database (sign-off runs of the
+checks named, the ECO stage's timing sessions, one corner and mode each as
+sign-off times, and the own scripts), which release 1.1 reproduced with
+the same figures and signed off (SIGNOFF PASS, 30 checks, with --release;
+standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -91,7 +82,9 @@ without --release).
 | Pin positions against revision A | as revision B | pass (revb_eco1_3) |
 | Minimum-length resets on the final netlist, four-state, idle gates on the patched RTL | pass | pass (revb_eco1_3) |
 | Bench (12 runs), coverage, mutants, gate-level bench, equivalence, crossings, patched RTL | pass | pass; mutants 27 of 30 and 19 of 20 (revb_eco1_3) |
-| Sign-off, whole run | SIGNOFF PASS | PASS, 30 checks pass (revb_eco1_3, without --release) |
+| Sign-off, whole run with --release | SIGNOFF PASS | PASS, 30 checks pass (release 1.1) |
+| Static IR drop, worst rail | 3% | 2.23% (release 1.1) |
+| Standard-cell idle power (check_idle_power.py) | 15% of load | 9.6% (release 1.1) |
 | ECO stage timing against sign-off (check_eco_timing.sh) | within 1 ps | pass, largest gap 0.01 ps (revb_eco1_3) |
 | Macro power (check_macro_power.py) | 18 macros | pass (revb_eco1_3) |
 
