@@ -90,4 +90,7 @@ Records
   crossing's path.
 - revb_eco1_3.rst: ECO 1 with escaped register names, the database for the
   release, with sign-off's frozen figures against the ECO's goals.
+- release_1_1.rst: the clean-checkout ``make signoff`` of release 1.1, which
+  signs off xtc_reva, xtc_revb and xtc_revb_eco1, with every level's
+  verdict lines and figures.
 - checks.rst: each check of the project's own and the bad input it failed on.
