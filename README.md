@@ -92,7 +92,13 @@ standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
 
 - ECO 1 leaves in the layout the 40 queue flip-flops that carried the
   zeros of SEQ and RESTART, now unread (equivalence passes, since they
-  reach no output). Removing them would move start cells.
+  reach no output). Removing them would move no cell, but it would take 40
+  start cells (and the queue logic that feeds only them) out of revision
+  B's database, each to be listed under the level's [frozen] except, and
+  their clock, data and scan nets would change and be rerouted, with chains
+  3 and 6 stitched around them. The ECO keeps to the cells and nets that the
+  new function needs, so they stay, at the cost of their leakage and clock
+  power, which the level's load and idle power include.
 - The post-route ECO stage routes changed nets around held wiring that the
   router holds to fewer rules than its own, so the spliced result is
   checked again and each attempt frees the held nets in a fault. On
@@ -101,7 +107,6 @@ standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
   (`eco/free_nets.txt`). On another database the attempts find their own.
 - The goal on rerouted nets is the count of the run on the release
   database (100), written into the configuration by hand.
-
 - The ECO stage has routed only one real repair (run reva_eco_2, the
   scan_mode slew miss of run reva_route_6): 20 nets changed, no unchanged
   net rerouted, clean after freeing two held neighbours over three
@@ -110,10 +115,10 @@ standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
   neighbour in a fault, starting over from the base each time. A fault
   that three attempts do not clear fails the stage. Setup and hold repair
   have not been exercised, and the repair session times mode func alone,
-  so a miss in shift mode only would be reported and not repaired. The
-  release ran commit 56473d6, before the spliced-routing check was added
-  (commit c8711d0); on a clean database the stage routes nothing, so the
-  release did not depend on it.
+  so a miss in shift mode only would be reported and not repaired. Release
+  1.1 ran commit 951d97a, which has the spliced-routing check: revisions A
+  and B had nothing to repair, so the stage routed nothing on them, and
+  ECO 1 routed its 100 nets through it with no fault.
 - Mutant 4 (the processing clock running while idle) survives sign-off's
   mutants check, because the bench may not look inside the block, and so
   does mutant 5 of ECO 1's patched RTL, of the same kind.
