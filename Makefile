@@ -143,6 +143,64 @@ revb-ci: floorplan
 clean-revb:
 	rm -rf $(REVB_WORK)
 
+# Revision A at the 1.1 GHz speed grade
+# The grade is revision A's layout again from the same RTL, with its own
+# functional constraints, flow configuration and work folder.
+GRADE_WORK = $(CURDIR)/build/reva_1100
+GRADE_RESULTS = $(GRADE_WORK)/results/asap7/xtc/base
+GRADE_ECO = $(GRADE_WORK)/results/asap7/xtc/eco
+
+GRADE_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/reva_1100/config.mk \
+	WORK_HOME=$(GRADE_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
+
+.PHONY: reva1100-synth reva1100-floorplan reva1100-place reva1100-cts reva1100-route reva1100-final \
+	reva1100-check-floorplan reva1100-check-pins reva1100-early reva1100-picture clean-reva1100
+
+reva1100-synth:
+	$(GRADE_FLOW) $(GRADE_RESULTS)/1_synth.odb
+
+reva1100-floorplan: reva1100-synth
+	$(GRADE_FLOW) $(GRADE_RESULTS)/2_floorplan.odb
+
+reva1100-place: reva1100-floorplan
+	$(GRADE_FLOW) $(GRADE_RESULTS)/3_3_place_gp.odb
+
+reva1100-cts: reva1100-place
+	$(GRADE_FLOW) $(GRADE_RESULTS)/4_cts.odb
+
+reva1100-route: reva1100-cts
+	$(GRADE_FLOW) $(GRADE_RESULTS)/5_route.odb
+
+reva1100-final: reva1100-route
+	$(GRADE_FLOW) $(GRADE_RESULTS)/6_final.gds
+
+# The floorplan check takes the grade's utilization window, 45% at the
+# start and 55% at most, and reads revision A's flow settings.
+reva1100-check-floorplan: reva1100-place
+	CHECK_ODB=$(GRADE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(CURDIR)/flow/reva/config.mk \
+		UTILIZATION_RANGE="44 55" openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Every pin exactly where revision A has it, on every edge
+reva1100-check-pins: reva1100-floorplan floorplan
+	PINS_EXACT=1 PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$(GRADE_RESULTS)/2_floorplan.odb \
+		openroad -exit -no_init -threads 1 scripts/check_pins.tcl
+
+reva1100-early: reva1100-place
+	signoff run signoff/xtc_reva_1100.toml --early $(GRADE_RESULTS)/3_3_place_gp.odb -D results=$(GRADE_RESULTS) \
+		--out build/signoff/xtc_reva_1100.place -j $(NUM_CORES)
+
+reva1100-picture: reva1100-place
+	mkdir -p build/reva_1100_flow
+	echo "read_db $(GRADE_RESULTS)/3_3_place_gp.odb; write_def $(CURDIR)/build/reva_1100_flow/place.def" | \
+		openroad -no_init -exit -threads 1
+	$(PYTHON_EXE) scripts/place_picture.py build/reva_1100_flow/place.def build/reva_1100_flow/place.png
+
+clean-reva1100:
+	rm -rf $(GRADE_WORK)
+
 # Post-route ECO
 # The stage times a revision's routed database at every corner and mode as
 # sign-off does, and hands it on unchanged where nothing misses. Otherwise
@@ -161,9 +219,13 @@ ECO_STAGE = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE="$(DONT_USE)"
 	ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) $(if $(ECO_ACCESS_PINS),ECO_ACCESS_PINS=$(abspath $(ECO_ACCESS_PINS))) \
 	scripts/eco.sh
 
-.PHONY: eco revb-eco
+.PHONY: eco revb-eco reva1100-eco
 eco: $(if $(ECO_WORK),,final)
 	$(ECO_STAGE) $(CURDIR)/flow/reva/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVA_WORK))
+
+reva1100-eco: $(if $(ECO_WORK),,reva1100-final)
+	XTC_FUNC_SDC=$(CURDIR)/constraints/func_1100.sdc \
+		$(ECO_STAGE) $(CURDIR)/flow/reva_1100/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(GRADE_WORK))
 
 revb-eco: $(if $(ECO_WORK),,revb-final)
 	$(ECO_STAGE) $(CURDIR)/flow/revb/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVB_WORK))
@@ -187,33 +249,42 @@ revb-eco1: $(if $(ECO1_START),,revb-eco)
 		ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) $(if $(ECO1_START),ECO1_START=$(abspath $(ECO1_START))) \
 		eco/run.sh
 
-# Both levels to GDS, sign-off and the own checks
-# Revision A's synthesis and floorplan come first, since revision B's pin
-# check reads that floorplan. The two revisions then run side by side on
-# SIGNOFF_CORES threads each, with their logs in build/logs. Each step
-# runs even when an earlier one fails, and the target fails at the end if
-# any did. The own checks and sign-off read the database of the ECO stage,
-# or the routed one where that stage fails.
+# Every level to GDS, sign-off and the own checks
+# Revision A's synthesis and floorplan come first, since the pin checks of
+# revision B and of the grade read that floorplan. Revisions A and B and
+# the 1.1 GHz grade then run side by side, the revisions on SIGNOFF_CORES
+# threads each and the grade on GRADE_CORES, with their logs in
+# build/logs. Each flow keeps its thread count, since the tools' results
+# repeat exactly only at a fixed count. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did. The own
+# checks and sign-off read the database of the ECO stage, or the routed
+# one where that stage fails.
 # The idle configuration runs only the power check, over the workload's
 # idle window, for the idle-power ratio. SIGNOFF_FLAGS is given to the
-# whole sign-off run of each revision (--release for a release).
+# whole sign-off run of each level (--release for a release), and
+# GRADE_SIGNOFF_FLAGS to the grade's.
 SIGNOFF_CORES ?= 7
+GRADE_CORES ?= 7
 SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 REVA_ECO = $(REVA_WORK)/results/asap7/xtc/eco
 REVB_ECO = $(REVB_WORK)/results/asap7/xtc/eco
 
-.PHONY: signoff signoff-reva signoff-revb signoff-revb-eco1
+.PHONY: signoff signoff-reva signoff-revb signoff-revb-eco1 signoff-reva-1100
 signoff:
 	mkdir -p build/logs
 	$(MAKE) floorplan NUM_CORES=$(SIGNOFF_CORES)
-	@echo "signoff: revisions A and B side by side, logs in build/logs/signoff-reva.log and signoff-revb.log"
+	@echo "signoff: revisions A and B and the 1.1 GHz grade side by side, logs in build/logs"
 	status=0; \
 	$(MAKE) signoff-reva NUM_CORES=$(SIGNOFF_CORES) > build/logs/signoff-reva.log 2>&1 & reva=$$!; \
 	$(MAKE) signoff-revb NUM_CORES=$(SIGNOFF_CORES) SIGNOFF_ECO1=1 > build/logs/signoff-revb.log 2>&1 & revb=$$!; \
+	$(MAKE) signoff-reva-1100 NUM_CORES=$(GRADE_CORES) > build/logs/signoff-reva-1100.log 2>&1 & grade=$$!; \
 	wait $$reva || status=1; \
 	wait $$revb || status=1; \
-	grep -h -E "^(signoff-rev[ab]:|signoff-revb-eco1:|SIGNOFF|SCAN|FOURSTATE|MINIMUM RESET|IDLE GATES|clock:|slvt:|pins:|idle:|macro:|eco-timing:|eco1:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
-		build/logs/signoff-reva.log build/logs/signoff-revb.log build/logs/signoff-revb-eco1.log; \
+	wait $$grade || status=1; \
+	grep -h -E "^(signoff-rev[ab]:|signoff-revb-eco1:|signoff-reva-1100:|SIGNOFF|SCAN|FOURSTATE|MINIMUM RESET|IDLE GATES|clock:|slvt:|pins:|floorplan:|idle:|macro:|eco-timing:|eco1:).*(PASS|FAIL|OPEN|ERROR|passed|failed)" \
+		build/logs/signoff-reva.log build/logs/signoff-revb.log build/logs/signoff-revb-eco1.log \
+		build/logs/signoff-reva-1100.log; \
 	tests/fourstate/run.sh || status=1; \
 	tests/fourstate/run_minimum.sh || status=1; \
 	tests/idle/run_idle_gates.sh || status=1; \
@@ -241,6 +312,38 @@ signoff-reva:
 	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva \
 		build/signoff/xtc_reva_idle || status=1; \
 	echo "signoff-reva: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# The 1.1 GHz grade: revision A's own checks, with the grade's functional
+# constraints for the clock check and the pin check against revision A on
+# every edge.
+signoff-reva-1100:
+	status=0; \
+	$(MAKE) reva1100-eco || status=1; \
+	final=$(GRADE_ECO); \
+	if [ ! -s $$final/6_final.odb ]; then \
+		final=$(GRADE_RESULTS); \
+		echo "signoff-reva-1100: FAIL eco stage, the checks read $$final"; \
+	fi; \
+	XTC_FUNC_SDC=$(CURDIR)/constraints/func_1100.sdc \
+	CLOCK_DB=$$final/6_final.odb CLOCK_SPEF=$$final/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock.tcl || status=1; \
+	PINS_EXACT=1 PINS_REFERENCE=$(REVA_RESULTS)/2_floorplan.odb PINS_ODB=$$final/6_final.odb \
+		openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
+	CHECK_ODB=$(GRADE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(CURDIR)/flow/reva/config.mk UTILIZATION_RANGE="44 55" \
+		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$$final/6_final.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl || status=1; \
+	SCAN_DB=$$final/6_final.odb BUILD_DIR=build/scan/reva_1100_final FLOW_HOME=$(FLOW_HOME) \
+		tests/scan/run.sh final || status=1; \
+	BUILD_DIR=build/gates/reva_1100_minimum_reset FLOW_HOME=$(FLOW_HOME) \
+		tests/fourstate/run_minimum_gates.sh $$final/6_final.v || status=1; \
+	signoff run signoff/xtc_reva_1100.toml $(GRADE_SIGNOFF_FLAGS) -D results=$$final -j $(NUM_CORES) || status=1; \
+	scripts/check_eco_timing.sh $$final build/signoff/xtc_reva_1100 || status=1; \
+	$(PYTHON_EXE) scripts/check_macro_power.py build/signoff/xtc_reva_1100 || status=1; \
+	signoff run signoff/xtc_reva_1100.idle.toml --only power -D results=$$final -j $(NUM_CORES) || status=1; \
+	$(PYTHON_EXE) scripts/check_idle_power.py build/signoff/xtc_reva_1100 \
+		build/signoff/xtc_reva_1100_idle || status=1; \
+	echo "signoff-reva-1100: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # With SIGNOFF_ECO1 = 1, ECO 1 starts from revision B's database as soon as

@@ -34,7 +34,12 @@ set block [ord::get_db_block]
 
 # Constrain the built tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+# XTC_FUNC_SDC names another functional SDC (the 1.1 GHz grade's).
+if {[info exists ::env(XTC_FUNC_SDC)] && $::env(XTC_FUNC_SDC) ne ""} {
+    read_sdc $::env(XTC_FUNC_SDC)
+} else {
+    read_sdc $root/constraints/func.sdc
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -56,8 +56,11 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: utilization %.1f%% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core)" \
     $utilization $cell_area $macro_area $core_area]
-if {$utilization < 44.0 || $utilization > 50.0} {
-    fail [format "utilization %.1f%% is outside 44%% to 50%%" $utilization]
+# UTILIZATION_RANGE gives another window, as "low high" in percent.
+lassign {44.0 50.0} low high
+if {[info exists ::env(UTILIZATION_RANGE)]} { lassign $::env(UTILIZATION_RANGE) low high }
+if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.1f%% is outside %g%% to %g%%" $utilization $low $high]
 }
 
 # Check bank rows, orientation and facing pairs

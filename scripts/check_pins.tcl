@@ -5,6 +5,9 @@ set reference_file $root/build/reva/results/asap7/xtc/base/3_3_place_gp.odb
 set check_file $root/build/revb/results/asap7/xtc/base/3_3_place_gp.odb
 if {[info exists ::env(PINS_REFERENCE)]} { set reference_file $::env(PINS_REFERENCE) }
 if {[info exists ::env(PINS_ODB)]} { set check_file $::env(PINS_ODB) }
+# With PINS_EXACT = 1 the outline and every pin, east ones included, must
+# equal the reference's (a layout in the reference's own outline).
+set exact [expr {[info exists ::env(PINS_EXACT)] && $::env(PINS_EXACT) eq "1"}]
 set failures 0
 
 proc fail {message} {
@@ -67,6 +70,9 @@ foreach edge {xMin yMin yMax} {
     if {[$reference_die $edge] != [$revision_die $edge]} {
         fail "die $edge is [$revision_die $edge], not [$reference_die $edge] as in the reference"
     }
+}
+if {$exact && [$reference_die xMax] != [$revision_die xMax]} {
+    fail "die xMax is [$revision_die xMax], not [$reference_die xMax] as in the reference"
 }
 puts [format "pins: die widths %.3f um (reference) and %.3f um" \
     [expr {[$reference_die dx] / double($reference_dbu)}] [expr {[$revision_die dx] / double($revision_dbu)}]]
@@ -140,6 +146,21 @@ foreach name $east {
     }
 }
 puts "pins: [llength $east] east pins checked on the new edge, $shifted moved along it"
+
+# Check the east pins exactly
+if {$exact} {
+    set east_moved 0
+    foreach name $east {
+        if {![dict exists $revision_shapes $name]} continue
+        set expected [dict get $reference_shapes $name]
+        set found [dict get $revision_shapes $name]
+        if {$found ne $expected} {
+            incr east_moved
+            fail "east pin $name is at {$found}, not {$expected}"
+        }
+    }
+    puts "pins: [expr {[llength $east] - $east_moved}] of [llength $east] east pins exactly in place"
+}
 
 # Check the east pin order
 set reference_order [north_to_south $reference_shapes $placed_east]

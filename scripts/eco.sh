@@ -61,6 +61,16 @@ for corner in FF SS TT; do
 done
 echo "eco: Liberty for FF, SS and TT in $objects/liberty"
 
+# Constraints of a mode
+# XTC_FUNC_SDC names another functional SDC (the 1.1 GHz grade's).
+mode_sdc() {
+    if [ "$1" = func ] && [ -n "${XTC_FUNC_SDC:-}" ]; then
+        echo "$XTC_FUNC_SDC"
+    else
+        echo "$root/constraints/$1.sdc"
+    fi
+}
+
 # Time a database at every corner and mode, one session each
 # Sessions run side by side on one thread each. Tables go to DIR/MODE_CORNER.tsv.
 time_all() {
@@ -69,7 +79,7 @@ time_all() {
     for mode in func shift; do
         for corner in FF SS TT; do
             ECO_TIME_LIBS="$(cat "$objects/liberty/$corner.list")" ECO_TIME_ODB="$odb" ECO_TIME_SPEF="$spef" \
-                ECO_TIME_SDC="$root/constraints/$mode.sdc" ECO_TIME_OUT="$dir/${mode}_$corner.tsv" \
+                ECO_TIME_SDC="$(mode_sdc $mode)" ECO_TIME_OUT="$dir/${mode}_$corner.tsv" \
                 openroad -no_init -exit -threads 1 "$root/flow/scripts/eco_time.tcl" \
                 >"$dir/${mode}_$corner.log" 2>&1 &
             pids+=($!)

@@ -217,7 +217,12 @@ read_db $database
 # Constrain the mode without port drivers
 set ::clock_tree_built 1
 set ::xtc_timing_model 1
-read_sdc $root/constraints/$mode.sdc
+# XTC_FUNC_SDC names another functional SDC (the 1.1 GHz grade's).
+if {$mode eq "func" && [info exists ::env(XTC_FUNC_SDC)] && $::env(XTC_FUNC_SDC) ne ""} {
+    read_sdc $::env(XTC_FUNC_SDC)
+} else {
+    read_sdc $root/constraints/$mode.sdc
+}
 
 # Write the mode's constraints once, from the typical session
 if {$corner eq "typical"} {

@@ -1,12 +1,10 @@
-# Illkirch-XTC, shared by both revisions
+# Illkirch-XTC, shared by every level
+# The functional mode is in signoff/xtc.func.toml for the released levels,
+# since the 1.1 GHz grade reads its own functional constraints.
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,6 +1,6 @@
 # Illkirch-XTC, revision A, idle power
 # Only the power check is run from this file, for the idle-power ratio.
-include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 name = "xtc_reva_idle"
 design = "design.json"
 

@@ -1,5 +1,5 @@
 # Illkirch-XTC, revision A
-include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_reva.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 design = "design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Illkirch-XTC, revision B, idle power
 # Only the power check is run from this file, for the idle-power ratio.
-include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 name = "xtc_revb_idle"
 design = "design.json"
 

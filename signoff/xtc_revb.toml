@@ -1,5 +1,5 @@
 # Illkirch-XTC, revision B
-include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_revb.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 design = "design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Illkirch-XTC, revision B with ECO 1, idle power
 # Only the power check is run from this file, for the idle-power ratio.
-include = ["signoff/xtc_revb_eco1.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_revb_eco1.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 name = "xtc_revb_eco1_idle"
 design = "build/eco1/src/design.json"
 

@@ -1,5 +1,5 @@
 # Illkirch-XTC, revision B with ECO 1
-include = ["signoff/xtc_revb_eco1.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_revb_eco1.limits.toml", "signoff/xtc.func.toml", "signoff/xtc.common.toml"]
 design = "build/eco1/src/design.json"
 
 [vars]
