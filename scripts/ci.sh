@@ -19,8 +19,8 @@ flow_jobs=$((cores - side_jobs - function_jobs > 0 ? cores - side_jobs - functio
 echo "ci: $cores cores, $function_jobs for the function run, $flow_jobs for revision A," \
     "$side_jobs for the tests and revision B"
 
-steps=(model vectors unit_apb_regs fourstate fourstate_minimum idle_gates eco1_function signoff_function
-    flow_reva_floorplan flow_reva flow_revb)
+steps=(model vectors unit_apb_regs fourstate fourstate_minimum idle_gates eco1_function grade_files
+    grade_function signoff_function flow_reva_floorplan flow_reva flow_revb flow_reva_1100)
 
 # Run one named step and record its verdict
 step() {
@@ -77,18 +77,35 @@ eco1_function() {
         -j "$side_jobs"
 }
 
+# Build the 1.1 GHz grade to global placement with its checks
+# Its own synthesis at 909 ps, floorplan and placement, the floorplan check
+# in the grade's utilization window, every pin against revision A's
+# floorplan, and sign-off's early checks on the placed database.
+grade_flow() {
+    make reva1100-place NUM_CORES="$1" || return 1
+    local status=0
+    make reva1100-check-floorplan NUM_CORES="$1" || status=1
+    make reva1100-check-pins NUM_CORES="$1" || status=1
+    make reva1100-early NUM_CORES="$1" || status=1
+    return $status
+}
+
 # Build revision A and then revision B's floorplan beside its placement
-# Both revisions read revision A's synthesis and floorplan, so those are
-# made once, before the two lanes split.
+# Both revisions and the grade read revision A's synthesis or floorplan,
+# so those are made once, before the lanes split. The grade shares
+# revision A's cores, since each lane waits on one tool at a time for most
+# of its run.
 flow_lane() {
     step flow_reva_floorplan make floorplan NUM_CORES="$flow_jobs"
     if grep -q '^PASS' build/ci/flow_reva_floorplan.result; then
         step flow_revb make revb-ci NUM_CORES="$side_jobs" &
+        step flow_reva_1100 grade_flow "$flow_jobs" &
         step flow_reva make -j 2 ci-flow NUM_CORES="$flow_jobs"
         wait
     else
         not_run flow_reva "flow_reva_floorplan failed"
         not_run flow_revb "flow_reva_floorplan failed"
+        not_run flow_reva_1100 "flow_reva_floorplan failed"
     fi
 }
 
@@ -106,6 +123,9 @@ step signoff_function signoff run signoff/xtc_reva.toml --only lock,design,bench
     step idle_gates tests/idle/run_idle_gates.sh
     step vectors vectors_current
     step eco1_function eco1_function
+    step grade_files python3 scripts/check_grade_files.py
+    step grade_function signoff run signoff/xtc_reva_1100.toml --only lock,design,bench \
+        --out build/signoff/xtc_reva_1100.ci -j "$side_jobs"
 } &
 wait
 

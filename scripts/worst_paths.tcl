@@ -3,7 +3,8 @@
 # Reads a database (PATHS_DB) with the slow corner's Liberty and a
 # functional SDC (PATHS_SDC, default constraints/func.sdc). A database
 # without wires is timed with ideal clocks and parasitics estimated from
-# the placement; with PATHS_SPEF it is timed with the built tree and the
+# the placement; with PATHS_TREE = 1 it is timed with the built tree and
+# placement parasitics, and with PATHS_SPEF with the built tree and the
 # extracted parasitics. It prints the cell count, utilization, WNS and TNS,
 # the worst path of each class of the PATHS_COUNT (2000) worst endpoints,
 # the 20 worst endpoints, and the worst path of each port group, pk_ready
@@ -44,6 +45,13 @@ if {$spef ne ""} {
     set ::clock_tree_built 1
     read_sdc $sdc
     puts "paths: $database with $spef, propagated clocks, $sdc"
+} elseif {[info exists ::env(PATHS_TREE)] && $::env(PATHS_TREE) eq "1"} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "paths: $database, propagated clocks, placement parasitics, $sdc"
 } else {
     read_sdc $sdc
     source $platform/setRC.tcl
