@@ -469,7 +469,8 @@ define check_views
 	$(PYTHON_EXE) scripts/check_views.py $(2) $(2).check $(3)
 endef
 
-.PHONY: handoff revb-handoff revb-eco1-handoff check-handoff revb-check-handoff revb-eco1-check-handoff
+.PHONY: handoff revb-handoff revb-eco1-handoff reva1100-handoff check-handoff revb-check-handoff \
+	revb-eco1-check-handoff reva1100-check-handoff
 handoff: $(if $(filter $(REVA_ECO),$(REVA_FINAL)),eco)
 	$(call handoff_views,$(REVA_FINAL),$(HANDOFF_DIR)/reva,$(REVA_FEED))
 
@@ -480,6 +481,15 @@ revb-handoff: $(if $(filter $(REVB_ECO),$(REVB_FINAL)),revb-eco)
 revb-eco1-handoff: $(if $(filter $(ECO1_FINAL),$(ECO1_VIEWS_FINAL)),revb-eco1)
 	$(call handoff_views,$(ECO1_VIEWS_FINAL),$(HANDOFF_DIR)/revb_eco1,$(ECO1_FEED))
 
+# The grade's views are written from its own functional constraints and
+# keep revision A's grid and so its feed points.
+GRADE_FINAL ?= $(GRADE_ECO)
+GRADE_FEED ?= signoff/xtc_reva_1100.toml
+reva1100-handoff reva1100-check-handoff: export XTC_FUNC_SDC = $(CURDIR)/constraints/func_1100.sdc
+
+reva1100-handoff: $(if $(filter $(GRADE_ECO),$(GRADE_FINAL)),reva1100-eco)
+	$(call handoff_views,$(GRADE_FINAL),$(HANDOFF_DIR)/reva_1100,$(GRADE_FEED))
+
 # Check views that are already written
 check-handoff:
 	$(call check_views,$(REVA_FINAL),$(HANDOFF_DIR)/reva,$(REVA_FEED))
@@ -489,6 +499,9 @@ revb-check-handoff:
 
 revb-eco1-check-handoff:
 	$(call check_views,$(ECO1_VIEWS_FINAL),$(HANDOFF_DIR)/revb_eco1,$(ECO1_FEED))
+
+reva1100-check-handoff:
+	$(call check_views,$(GRADE_FINAL),$(HANDOFF_DIR)/reva_1100,$(GRADE_FEED))
 
 .PHONY: feed-points
 feed-points: floorplan revb-floorplan

@@ -227,3 +227,87 @@ against the specification and the RTL, and the plan was changed as listed.
        bit through two repeaters. Stepping a cycle late is harmless.
      - Sign-off's timing and slew checks on the ECO database, and the
        crossing's path report in the run record.
+
+Review of the 1.1 GHz speed grade of revision A
+-----------------------------------------------
+
+The plan of the speed grade (revision A's layout again at clk_core 909 ps,
+from the same RTL, in revision A's outline and pins) was reviewed by
+reading it against the statement of work, the rest of the plan and
+revision A's release figures, before the grade's constraints and flow were
+written. Each finding was checked against the constraints and the run
+records, and the plan was changed as listed. The last column names the
+test or run that covers each finding; the figures are in the grade's run
+records (runs/reva_1100_*.rst) and the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - pk_ready into the peak queue, which fans out to the whole queue
+       from a 450 ps input budget, had +234.2 ps at FF in run
+       reva_route_8 and takes about 470 ps at SS, so at 909 ps it ends
+       near -40 to -70 ps unless it is worked on; the plan had said that
+       input paths lose nothing. The queue flip-flops are port registers,
+       held within 45.5 ps of the mean clock arrival, so useful skew gives
+       it about 20 ps at most.
+     - high
+     - pk_ready joins the worst-path classes, with its own lever: the
+       queue control and the pk_ready buffer tree beside the east pin, in
+       SLVT.
+     - The SS port paths, pk_ready first, in each placement and routing
+       record of the grade (``scripts/worst_paths.tcl``), and sign-off's
+       slack and port budgets on the grade.
+   * - S2
+     - The constraints bound the two clock-domain crossings and the
+       rst_core_n path at a literal 1000 ps, one clk_core period. At
+       909 ps, rst_core_n falling 50 ps before an edge E1 lets in_ready
+       settle at the receiver as late as the next edge plus 41 ps, so the
+       histogrammer can still see in_ready high and hand a beat to an
+       ingress that is in reset.
+     - medium
+     - The grade's constraints write these bounds at its own period
+       (``constraints/func_1100.sdc``), and
+       ``scripts/check_grade_files.py`` fails any other difference from
+       revision A's constraints.
+     - The grade's constraints with the bounds at 909 ps; sign-off's slack
+       on the rst_core_n bound and on the synchronizer's outputs to
+       in_ready and pk_valid, and the rst_core_n paths through the
+       synchronizer's clear to in_ready and pk_valid (timed by
+       ``scripts/worst_paths.tcl`` with the clear arcs on, since sign-off's
+       timing does not pass them), quoted in the grade's record.
+   * - S3
+     - A 909 ps remap in revision A's fixed outline adds cell area, so the
+       45% starting utilization, the floorplan check and the sizing script
+       cannot all hold for the grade.
+     - low
+     - The grade takes revision A's outline, reports its utilization
+       against the 45% start, and may not pass 55%; Vt swaps, which keep
+       the footprint, come before upsizing.
+     - The utilization in each record of the grade, and the floorplan
+       check of the grade's placement in the window 44% to 55%
+       (``make reva1100-check-floorplan``, in CI and ``make signoff``).
+   * - S4
+     - Making both grades read one SDC means editing the constraints of the
+       released levels, so make signoff would rebuild them from a file that
+       their release did not run.
+     - low
+     - Revision A's constraints stay as released; the grade has its own
+       functional constraints, which differ only in the period and the
+       bounds derived from it.
+     - The release run's figures of xtc_reva, xtc_revb and xtc_revb_eco1
+       against release 1.1's, in the release record.
+   * - S5
+     - Useful skew was listed among the levers judged at global placement,
+       where the clock is ideal and skew changes no slack.
+     - low
+     - Useful skew is judged only after clock tree synthesis, within the
+       80 ps skew target and the port-register limit.
+     - The clock script's skew and insertion on the grade, and sign-off's
+       port-register skew, in the grade's record.

@@ -399,3 +399,55 @@ legalizes the new cells alone, routes the changed nets around the held
 wiring, fills, extracts and streams, and a second pass of that stage
 repairs the result where it misses. ``make revb-eco1`` runs all of it
 (``eco/run.sh``).
+
+Revision A, 1.1 GHz speed grade
+-------------------------------
+
+The SoC's upper product bin runs the slices at 1.1 GHz. The grade is a
+second layout of revision A at clk_core 909 ps, from the same frozen RTL,
+in revision A's outline and with every pin where revision A has it. A tile
+keeps its 32,960 cycles and so takes 29.96 us instead of 32.96 us. Every
+other target is revision A's, and revisions A and B and ECO 1 are built
+from their own, unchanged constraints and scripts.
+
+Constraints. ``constraints/func_1100.sdc`` is revision A's functional
+constraints with four commands changed: the clk_core period, the two
+crossing bounds and the rst_core_n bound, which are one clk_core period and
+so become 909 ps. ``scripts/check_grade_files.py`` (in CI) fails any other
+difference, and any difference between ``design_1100.json`` and
+``design.json`` beyond clk_core's period and the flow entry. Shift mode is
+revision A's.
+
+===================================  ==========  =========  ================================
+Budget at SS, 0.63 V, 100 C          1.0 GHz     1.1 GHz    How it follows
+===================================  ==========  =========  ================================
+clk_core period                      1000 ps     909 ps     the grade
+register to register                 970 ps      879 ps     period less 30 ps uncertainty,
+                                                            then OCV, setup and clock to Q
+ingress inputs and in_ready          570 ps      479 ps     after the 400 ps port budget
+pk_ready, pk_valid and pk_data       520 ps      429 ps     after the 450 ps port budget
+scan ports in func                   570 ps      479 ps     after the 400 ps port budget
+crossings, each way                  1000 ps     909 ps     one clk_core period
+rst_core_n to the clears             1000 ps     909 ps     one clk_core period
+APB ports                            5 ns        5 ns       pclk is unchanged
+===================================  ==========  =========  ================================
+
+The port budgets are absolute, so every port path of clk_core loses the
+same 91 ps as a register path. The rst_core_n bound keeps a port from
+signalling ready in the cycle after its reset was seen: with the bound at
+1000 ps and the clock at 909 ps, rst_core_n falling 50 ps before an edge
+could reach in_ready 41 ps after the next edge. Sign-off times the bound
+to the synchronizers' clears and the synchronizer's output to in_ready and
+pk_valid as output paths; its timing does not pass a flip-flop's
+asynchronous clear arc, so ``scripts/worst_paths.tcl`` times the whole path
+from rst_core_n through the clear to both ports with those arcs on.
+
+The flow is revision A's (``flow/reva_1100/config.mk`` reads
+``flow/reva/config.mk`` and its floorplan, pin, grid, scan and clock
+scripts) with the grade's constraints, and synthesis maps for 909 ps. The
+grade's utilization is reported against revision A's 45% start and may not
+pass 55%, revision B's ceiling; the floorplan check takes that window for
+the grade. Swaps between Vt flavours, which keep the footprint, come before
+upsizing, and the SLVT share stays at most 28% of cells. Useful skew is
+judged only after the clock tree, within the 80 ps skew target and
+sign-off's port-register limit of 5% of the period (45.5 ps).

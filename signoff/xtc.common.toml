@@ -1,6 +1,7 @@
 # Illkirch-XTC, shared by every level
 # The functional mode is in signoff/xtc.func.toml for the released levels,
-# since the 1.1 GHz grade reads its own functional constraints.
+# and in signoff/xtc_reva_1100.func.toml for the 1.1 GHz grade, which
+# reads its own functional constraints.
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"

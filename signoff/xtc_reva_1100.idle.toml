@@ -1,15 +1,11 @@
 # Illkirch-XTC, revision A at the 1.1 GHz speed grade, idle power
 # Only the power check is run from this file, for the idle-power ratio.
-include = ["signoff/xtc_reva_1100.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_reva_1100.limits.toml", "signoff/xtc_reva_1100.func.toml", "signoff/xtc.common.toml"]
 name = "xtc_reva_1100_idle"
 design = "design_1100.json"
 
 [vars]
 results = "build/reva_1100/results/asap7/xtc/eco"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1100.sdc"]
 
 [power]
 from_ns = "idle_start_ns"

@@ -1,14 +1,9 @@
 # Illkirch-XTC, revision A at the 1.1 GHz speed grade
-include = ["signoff/xtc_reva_1100.limits.toml", "signoff/xtc.common.toml"]
+include = ["signoff/xtc_reva_1100.limits.toml", "signoff/xtc_reva_1100.func.toml", "signoff/xtc.common.toml"]
 design = "design_1100.json"
 
 [vars]
 results = "build/reva_1100/results/asap7/xtc/eco"
-
-# The grade's functional constraints: revision A's with clk_core at 909 ps
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1100.sdc"]
 
 # Power at sustained load
 [power]
