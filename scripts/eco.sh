@@ -135,7 +135,8 @@ for attempt in $(seq 1 "$attempts"); do
     echo "eco: attempt $attempt"
     if flow "$variant" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM="6_0_eco_$attempt" \
         ECO_BASE="$base" ECO_ACCESS_PINS="$pins" ECO_FREE_NETS="$free" ECO_EDIT="$edit" \
-        ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" ECO_REPAIRS="$repairs"; then
+        ECO_REROUTE_MARGIN="$ECO_REROUTE_MARGIN" ECO_REPAIRS="$repairs" \
+        ECO_SETUP_MARGIN="${ECO_SETUP_MARGIN:-}" ECO_VT_SWAP="${ECO_VT_SWAP:-}"; then
         break
     fi
     found=$(cat "$logs/6_0_eco_$attempt.log" "$logs/6_0_eco_route.log" 2>/dev/null \

@@ -59,7 +59,7 @@ if {$spef ne ""} {
     puts "paths: $database, ideal clocks, placement parasitics, $sdc"
 }
 
-# Cells and utilization
+# Cells and utilization, without taps and fill
 set cells 0
 set cell_area 0
 set macro_area 0
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL [$master getName]]} { incr slvt }

@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Setup margin of the repairs from the tree on
+# XTC_SETUP_MARGIN (the 1.1 GHz grade's) sets the margin of this repair and
+# of the one at global route, but not of the floorplan's.
+if {[info exists ::env(XTC_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(XTC_SETUP_MARGIN)
+}
+
 # Constrain with the built tree
 # SDC_FILE is unset by this stage, so the constraints come from XTC_SDC.
 set ::clock_tree_built 1

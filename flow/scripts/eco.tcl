@@ -105,6 +105,29 @@ proc cell_places {block} {
     return $places
 }
 
+# Tell whether two masters share a footprint: the same size and the same
+# pin shapes, as the Vt flavours of one cell do. A cell swapped between
+# them keeps every wire that reaches it.
+proc same_footprint {old_name new_name} {
+    set db [ord::get_db]
+    set old [$db findMaster $old_name]
+    set new [$db findMaster $new_name]
+    if {$old eq "NULL" || $new eq "NULL"} { return 0 }
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} { return 0 }
+    foreach master [list $old $new] key {old new} {
+        set shapes($key) {}
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes($key) [list [$mterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return [expr {[lsort $shapes(old)] eq [lsort $shapes(new)]}]
+}
+
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -160,6 +183,7 @@ set wires_before [net_wires $block]
 set changed_nets {}
 set added {}
 set resized {}
+set swapped {}
 set removed {}
 set edit [expr {[info exists ::env(ECO_EDIT)] ? $::env(ECO_EDIT) : ""}]
 set repair [expr {$edit ne "" || $repair_slew || $repair_setup || $repair_hold}]
@@ -191,7 +215,21 @@ if {$repair} {
     # since the platform's *xp* pattern bars them. Each repair runs only
     # when a corner misses, and then repairs to the flow's margins.
     unset_dont_use [get_lib_cells */HB*xp67*]
+    # ECO_SETUP_MARGIN, where given, is the setup margin of this repair
+    # (the 1.1 GHz grade's): the repair sees the changed nets' parasitics
+    # only as estimated, and run reva_1100_1 left -0.5 ps where it saw none.
     if {$repair_setup} {
+        if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+            set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+        }
+        # With ECO_VT_SWAP = 1 (the grade's) setup is repaired by Vt swaps
+        # alone, which keep each cell's footprint and pins, so that no wire
+        # is rerouted (run reva_1100_2).
+        if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP) eq "1"} {
+            set ::env(SETUP_MOVE_SEQUENCE) vt_swap
+            set ::env(MATCH_CELL_FOOTPRINT) 1
+            puts "eco: setup repaired by Vt swaps alone"
+        }
         repair_timing_helper -setup
     }
     # Repair hold to 5 ps only
@@ -233,7 +271,10 @@ if {$repair} {
             continue
         }
         set old [dict get $places_before $name]
-        if {[lindex $old 0] ne [lindex $place 0]} {
+        if {[lindex $old 0] ne [lindex $place 0] && [lrange $old 1 3] eq [lrange $place 1 3]
+            && [same_footprint [lindex $old 0] [lindex $place 0]]} {
+            lappend swapped $name
+        } elseif {[lindex $old 0] ne [lindex $place 0]} {
             lappend resized $name
             lappend moved_cells $name
         } elseif {[lrange $old 1 3] ne [lrange $place 1 3]} {
@@ -260,8 +301,11 @@ if {$repair} {
     }
     set changed_nets [dict keys $changed]
 }
-puts [format "eco: %d cells added, %d resized, %d removed, %d nets changed" \
-    [llength $added] [llength $resized] [llength $removed] [llength $changed_nets]]
+puts [format "eco: %d cells added, %d resized, %d swapped in place, %d removed, %d nets changed" \
+    [llength $added] [llength $resized] [llength $swapped] [llength $removed] [llength $changed_nets]]
+foreach name $swapped {
+    puts "eco: swapped [lindex [dict get $places_before $name] 0] to [[[$block findInst $name] getMaster] getName] at $name"
+}
 foreach name [lrange $changed_nets 0 49] {
     puts "eco: changed net $name"
 }
@@ -580,11 +624,12 @@ foreach row $rows {
     puts "eco: [format {%-28s %10s %10s} {*}$row]"
 }
 set limit [expr {[llength $changed_nets] + [llength $access_nets] + $reroute_margin}]
-puts [format "eco: %d cells added, %d resized, %d removed" [llength $added] [llength $resized] [llength $removed]]
+puts [format "eco: %d cells added, %d resized, %d swapped in place, %d removed" [llength $added] [llength $resized] \
+    [llength $swapped] [llength $removed]]
 puts [format "eco: %d nets changed, %d freed for pin access or rule faults, %d rerouted, at most %d allowed" \
     [llength $changed_nets] [llength $access_nets] [llength $rerouted] $limit]
 if {![llength $changed_nets]} {
-    puts "eco: no net changed, the design is the base one"
+    puts "eco: no net changed, the wiring is the base one"
 }
 
 # Fail on a bad route

@@ -1,5 +1,10 @@
 # Before global routing
 
+# Setup margin of the repair at global route (see cts_post.tcl)
+if {[info exists ::env(XTC_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(XTC_SETUP_MARGIN)
+}
+
 # Buffer the scan enable
 # The port drives every SE pin directly (5,540 loads, 7 pF), and the
 # placement repair left it alone because the functional SDC held it

@@ -1,0 +1,67 @@
+reva_1100_2: setup repair to a 20 ps margin from the clock tree on
+===================================================================
+
+Run reva_1100_1 repaired setup to 0 ps after the tree and at global route
+and came out of detailed routing at -2.5 ps. This run keeps its synthesis,
+floorplan and placement (the same databases) and repairs setup to 20 ps
+after the tree and at global route (``XTC_SETUP_MARGIN = 20`` in
+``flow/reva_1100/config.mk``, read by ``flow/scripts/cts_post.tcl`` and
+``flow/scripts/route_pre.tcl``; the floorplan's repair keeps no margin),
+at 7 threads. The run was made with SETUP_SLACK_MARGIN = 20 on the flow's
+command line from the clock tree on; the configuration was then written as
+above, and a build of the tree from it gave the same database (the same
+checksum) and the same repair at global route, to the last figure.
+
+Clock tree and global route
+---------------------------
+
+=============================================  ============  ============
+Figure (slow corner)                           reva_1100_1   reva_1100_2
+=============================================  ============  ============
+setup after the repair after the tree          -2.1 ps       +18.0 ps
+hold after the repair after the tree           +16.9 ps      +8.4 ps
+setup after the repair at global route         +0.04 ps      +19.9 ps
+global route overflow                          0             0
+global route wire length                       412,538 um    412,677 um
+=============================================  ============  ============
+
+At a 20 ps setup margin, hold repair after the tree stopped at +8.4 ps
+(RSZ-0064, unable to repair every hold check within the 20 ps margin
+without breaking setup). ``scripts/worst_paths.tcl`` with the built tree
+(``runs/excerpts/reva_1100_2_cts_paths.txt``): 49,731 cells, 11.94% SLVT,
+47.1% utilization, WNS +17.3 ps, and every class of the 2,396 worst
+endpoints at +17.3 ps or more (in_valid to the ingress clock gates +17.3,
+pk_ready to the peak queue +17.5, kernel taps to the lanes +18.0, inside
+the lanes +20.7 ps).
+
+Detailed routing and the routed database
+----------------------------------------
+
+Detailed routing took 43 minutes and ended with 0 violations. Timed as
+sign-off times it (the post-route ECO stage, one session a corner and
+mode)::
+
+    eco: mode                setup          hold
+    eco: func/FF             211.2           8.9
+    eco: func/SS              -9.6          27.1
+    eco: func/TT             164.7          22.0
+    eco: shift/FF           4804.3           8.9
+    eco: shift/SS           4619.4          27.1
+    eco: shift/TT           4739.0          22.0
+
+One endpoint misses, the same as in run reva_1100_1:
+u_kernel.taps[24] to lane 1 low_products[62] at -9.6 ps; the next is
++12.5 ps, and every other class has +28.8 ps or more
+(``runs/excerpts/reva_1100_2_route_paths.txt``: 50,397 cells, 13.32% SLVT,
+47.4% utilization; pk_ready to the queue +74.2 ps, in_valid to the ingress
++71.5 ps, the synchronizer to pk_valid +111.5 ps and to in_ready
++140.4 ps, rst_core_n to the clears +872.3 ps, and through the clear arc to
+in_ready +109.5 ps and to pk_valid +92.9 ps).
+
+The path (``runs/excerpts/reva_1100_2_tap24.txt``) leaves the tap
+register through two buffers of its fanout tree; the second, a BUFx10
+with 44 loads and 50.1 fF, reaches one BUFx2 in lane 1 over a wire of
+86.6 ps, where the slew is 261.8 ps. The estimate at global route had the
+path at +19.9 ps or better, so the routed wire of that one branch took
+about 30 ps more than its estimate. The same branch bound run reva_1100_1
+(-2.5 ps).
