@@ -224,9 +224,11 @@ eco: $(if $(ECO_WORK),,final)
 	$(ECO_STAGE) $(CURDIR)/flow/reva/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(REVA_WORK))
 
 # The grade's setup repair aims at 10 ps (run reva_1100_1) by Vt swaps
-# alone, which reroute nothing (run reva_1100_2).
+# alone, which move no cell, so that only the swapped cells' nets are
+# routed again (run reva_1100_2).
 reva1100-eco: $(if $(ECO_WORK),,reva1100-final)
 	XTC_FUNC_SDC=$(CURDIR)/constraints/func_1100.sdc ECO_SETUP_MARGIN=10 ECO_VT_SWAP=1 \
+		ECO_ATTEMPTS=$${ECO_ATTEMPTS:-8} \
 		$(ECO_STAGE) $(CURDIR)/flow/reva_1100/config.mk $(if $(ECO_WORK),$(abspath $(ECO_WORK)),$(GRADE_WORK))
 
 revb-eco: $(if $(ECO_WORK),,revb-final)

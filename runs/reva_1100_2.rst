@@ -65,3 +65,43 @@ with 44 loads and 50.1 fF, reaches one BUFx2 in lane 1 over a wire of
 path at +19.9 ps or better, so the routed wire of that one branch took
 about 30 ps more than its estimate. The same branch bound run reva_1100_1
 (-2.5 ps).
+
+The ECO stage
+-------------
+
+Resizing and buffering on this routed database (a setup margin of 10 ps)
+added one cell and resized two, and the nets that they changed were
+routed around the held wiring: each of three attempts met corner-spacing
+faults with held neighbours (5, 5 and 4) and freed them, and the stage
+failed after its third attempt, as in run reva_1100_1. A later run of it
+with ten attempts was stopped at its first attempt when the Vt-swap
+repair below was ready.
+
+The stage now repairs the grade's setup by Vt swaps alone
+(``ECO_VT_SWAP = 1``: ``repair_timing -sequence vt_swap
+-match_cell_footprint``, to a 10 ps margin). Three swaps on the failing
+path took it from -9.6 to +14.0 ps in the repair session, with no cell
+moved::
+
+    eco: 0 cells added, 0 resized, 3 swapped in place, 0 removed, 0 nets changed
+    eco: swapped NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_SL at _42067_
+    eco: swapped OR2x2_ASAP7_75t_L to OR2x2_ASAP7_75t_SL at _42077_
+    eco: swapped BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL at place7643
+
+Without rerouting, sign-off's parasitics check then failed: the seven nets
+of the three swapped cells had no or partial parasitics (``7 of 51557
+loaded nets have no or partial parasitics (unrouted or open?)``), and the
+stage's own extraction had left them out of its SPEF too, so both timing
+reads of that database were optimistic. After the swap, the database
+holds those wires without their connections to the swapped cells' pins.
+The stage therefore routes a swapped cell's nets again, which the swap
+keeps in place with the same pin shapes. With that, the seven nets met
+corner-spacing faults with 4 and then 2 held neighbours, and the third
+attempt routed clean::
+
+    eco: 7 nets changed, 6 freed for pin access or rule faults, 13 rerouted, at most 23 allowed
+    eco: slow setup WNS (ps)                -9.6       15.0
+    eco: slow hold WNS (ps)                 27.1       27.1
+    eco: fast hold WNS (ps)                  8.9        8.9
+
+The stage takes up to eight attempts for the grade (``make reva1100-eco``).

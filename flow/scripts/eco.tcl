@@ -107,7 +107,7 @@ proc cell_places {block} {
 
 # Tell whether two masters share a footprint: the same size and the same
 # pin shapes, as the Vt flavours of one cell do. A cell swapped between
-# them keeps every wire that reaches it.
+# them needs no legalization.
 proc same_footprint {old_name new_name} {
     set db [ord::get_db]
     set old [$db findMaster $old_name]
@@ -223,8 +223,8 @@ if {$repair} {
             set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
         }
         # With ECO_VT_SWAP = 1 (the grade's) setup is repaired by Vt swaps
-        # alone, which keep each cell's footprint and pins, so that no wire
-        # is rerouted (run reva_1100_2).
+        # alone, which keep each cell's footprint and pins, so that only the
+        # swapped cells' own nets are routed again (run reva_1100_2).
         if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP) eq "1"} {
             set ::env(SETUP_MOVE_SEQUENCE) vt_swap
             set ::env(MATCH_CELL_FOOTPRINT) 1
@@ -293,7 +293,11 @@ if {$repair} {
             dict set changed $name 1
         }
     }
-    foreach name $moved_cells {
+    # A swapped cell keeps its place and pin shapes, but its nets are
+    # routed again: after the swap the database holds their wires without
+    # the connections to its pins, and extraction read seven such nets as
+    # open (run reva_1100_2).
+    foreach name [concat $moved_cells $swapped] {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
