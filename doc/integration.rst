@@ -297,6 +297,44 @@ specification, Tile sequence). The point-cloud block sees the following:
   tile_cycles are unchanged, so a receiver that ignores the two fields sees
   no difference.
 
+Revision A at the 1.1 GHz grade
+-------------------------------
+
+The grade (level xtc_reva_1100) is revision A's outline, pins, grid,
+bumps, ports and port budgets, laid out again from the same RTL with
+clk_core at 909 ps. Everything in these notes holds for it as for
+revision A, except the following:
+
+- clk_core runs at 1.1 GHz (909 ps) in function; pclk and mode shift are
+  unchanged. Its constraints are ``constraints/func_1100.sdc``, which
+  differ from revision A's only in the clk_core period and in the bounds
+  of one clk_core period (both crossings and rst_core_n, 909 ps).
+- The port budgets are the same absolute delays outside the block, so
+  they leave 91 ps less inside it than at 1.0 GHz.
+- Its hand-off views are written by ``make reva1100-handoff`` into
+  ``build/handoff/reva_1100`` from its own constraints and checked against
+  its layout by the same check as the revisions'
+  (``make reva1100-check-handoff``).
+
+Mean clock arrival as sign-off measures it on the database of run
+reva_1100_2 (after its post-route ECO stage):
+
+=========  ======  ===============
+Clock      Corner  Mean (ps)
+=========  ======  ===============
+clk_core   SS      219.2
+clk_core   TT      171.4
+clk_core   FF      147.0
+pclk       SS      178.1
+pclk       TT      130.1
+pclk       FF      105.0
+=========  ======  ===============
+
+The largest distance of a port register of clk_core from the mean is
+29.0 ps at SS, against sign-off's limit of 5% of the period (45.5 ps).
+Sign-off reads 70.4 mW over the load window at 1.1 GHz (revision A: 64.0 mW
+at 1.0 GHz), 55.7 mW of it in the macros.
+
 Port budgets
 ------------
 

@@ -81,6 +81,12 @@ model/test_model.py             model                   none
 netlists
 patched model/test_model.py     eco1_function           none
 RTL tests on the patched copy   none                    in signoff-revb-eco1
+11 bench runs at 0.909 ns, RTL  grade_function          xtc_reva_1100: bench,
+                                                        coverage, mutants
+11 bench runs at 0.909 ns,      none                    xtc_reva_1100: gatesim
+netlists
+grade files against revision    grade_files             none
+A's
 ==============================  ======================  ===============================
 
 CI's signoff_function step runs ``signoff run signoff/xtc_reva.toml --only
@@ -246,6 +252,22 @@ synchronizer gives two wait states there. The interface specification now
 states the extra wait state (Resets, APB reset), and the check expects
 three wait states for exactly that access and two for every other. Seeds 1
 to 16 pass with it.
+
+Revision A at the 1.1 GHz grade
+-------------------------------
+
+The grade runs the same RTL, bench and vectors as revision A; the bench is
+locked and was not changed for it. Its design description
+(``design_1100.json``) differs from ``design.json`` only in clk_core's
+period and target, 0.909 ns, and in the flow entry, which
+``scripts/check_grade_files.py`` checks in CI. Sign-off passes the period
+to every bench run, so the eleven runs, coverage, mutants and the gate-level
+runs of level xtc_reva_1100 all run at 0.909 ns, and the workload run gives
+tile_cycles (32,960, as at 1.0 GHz, since the figure counts cycles) and
+the activity for the grade's power. The netlist checks (gate level,
+equivalence, scan flush, minimum resets) run on the grade's own netlists;
+the four-state and idle-gate checks are RTL checks, run once for all
+levels.
 
 Results
 -------

@@ -7,7 +7,11 @@ on the typical-only SRAM timing views with a 10% derate, so they are
 estimates. Figures at GDS are the flow's final report at the slow corner;
 sign-off's own figures are in the records and in signoff.csv. The ECO 1
 rows give the post-route ECO stage's timing, taken as sign-off times (setup
-at SS, hold at FF, both modes). A dash means
+at SS, hold at FF, both modes). Rev A11 is revision A at the 1.1 GHz
+grade (level xtc_reva_1100, clk_core 909 ps); its figures marked (so) are
+the post-route ECO stage's timing as sign-off times it, its global route
+figures the flow's repair, and its utilization that of
+``scripts/worst_paths.tcl`` without taps and fill. A dash means
 the stage was not reached or the figure was not read.
 
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
@@ -38,6 +42,12 @@ release_1_0    B    GDS           +19.6       0.0       +42.6      0         0  
 reva_eco_2     A    ECO           +22.0       0.0       +30.7      --        0 (sign-off routing pass)    --
 release_1_0_1  A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
 release_1_0_1  B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
+reva_1100_1    A11  global place  -2.4        -2.4      --         --        --                           45.0%
+reva_1100_1    A11  global route  +0.04       0.0       +20.0      0         --                           --
+reva_1100_1    A11  GDS           -2.5 (so)   -2.5      +5.6 (so)  0         0                            47.3%
+reva_1100_2    A11  global route  +19.9       0.0       +20.0      0         --                           --
+reva_1100_2    A11  GDS           -9.6 (so)   -9.6      +8.9 (so)  0         0                            47.4%
+reva_1100_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  --        0, 3 Vt swaps, 13 nets       47.4%
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
@@ -93,4 +103,10 @@ Records
 - release_1_1.rst: the clean-checkout ``make signoff`` of release 1.1, which
   signs off xtc_reva, xtc_revb and xtc_revb_eco1, with every level's
   verdict lines and figures.
+- reva_1100_1.rst: the 1.1 GHz grade with revision A's flow, the worst
+  paths by class at placement, after the tree and routed, and the ECO
+  reroutes that did not converge.
+- reva_1100_2.rst: setup repair to 20 ps from the tree on, the one tap-tree
+  branch that routing made 30 ps slower, and the Vt-swap repair of the ECO
+  stage, the database that was recorded for the grade.
 - checks.rst: each check of the project's own and the bad input it failed on.

@@ -127,6 +127,15 @@ placement check                database, fill spans alone (run             a fau
 flow/scripts/eco_check.tcl     spliced routing of revb_eco1_2 with one      ``eco: fault Corner Spacing between
                                held net in a corner-spacing fault           _01101_ and _01102_``, FLW-0969
                                (attempt 4)
+scripts/check_grade_files.py   copies of the grade's files with            ``'clocks' differs from design.json
+                               pk_ready's budget at 400 ps and pclk at     beyond the grade's period``, ``command 32
+                               9 ns                                        ... differs ... beyond the grade's
+                                                                           period``, exit 1
+scripts/check_pins.tcl,        revision B's routed database against        ``FAIL die xMax is 239436, not 257472``,
+PINS_EXACT = 1                 revision A's floorplan                      66 east pins ``FAIL east pin ... is at
+                                                                           ...``, ``67 checks failed``, exit 1
+scripts/check_floorplan.tcl,   the grade's placement (run reva_1100_1)     ``FAIL utilization 45.6% is outside 46%
+UTILIZATION_RANGE              in a window of 46% to 55%                   to 55%``
 =============================  ==========================================  ===========================================
 
 The unmatched-SDC check in the placement hook was tested on the OpenSTA
