@@ -105,3 +105,48 @@ attempt routed clean::
     eco: fast hold WNS (ps)                  8.9        8.9
 
 The stage takes up to eight attempts for the grade (``make reva1100-eco``).
+
+Sign-off on the ECO stage's database
+------------------------------------
+
+Sign-off's checks that give the recorded figures and the timing checks,
+one run (``signoff run signoff/xtc_reva_1100.toml --only
+bench,size,placement,routing,power,slack,sdc,constrained,exceptions,electrical,clocks,corners,parasitics
+--record``): all 13 passed, and the 18 figures were written to
+``runs/signoff.csv``. The whole sign-off run of this database is the
+release run (release 1.2). The figures:
+
+==========================================  ==========================================
+Item (sign-off, func)                       Result
+==========================================  ==========================================
+setup, SS                                   +15.0 ps, u_kernel.taps[24] to lane 1
+                                            low_products[62]
+hold, FF                                    +8.9 ps, u_ingress.beat_data[49] to
+                                            g_bank[9].wdata[49]
+synchronizer to pk_valid, SS (output)       +111.5 ps
+synchronizer to in_ready, SS (output)       +140.4 ps
+rst_core_n to the reset mux, SS (909 ps)    +872.3 ps
+rst_core_n to the synchronizer clears, SS   +891.4 ps (recovery)
+worst slew, SS                              288 ps at _74563_/A2 (limit 320 ps)
+port-register skew, clk_core, SS            29.0 ps (limit 45.5 ps)
+clock-pin slew, TT                          37.3 ps (limit 60 ps)
+power over the load window                  70.4 mW, 55.7 mW of it in the macros
+utilization                                 48.0%, 50,397 cells
+tile_cycles at 0.909 ns                     32,960
+==========================================  ==========================================
+
+Sign-off's timing does not pass a flip-flop's asynchronous clear arc, so
+it has no path from rst_core_n through the synchronizer to in_ready or
+pk_valid. ``scripts/worst_paths.tcl`` times them with those arcs on,
+against the 909 ps bound: +109.5 ps to in_ready and +92.9 ps to pk_valid
+(on the routed database before the ECO stage, whose swaps are not on these
+paths).
+
+The own checks on this database: ``scripts/check_clock.tcl`` (with the
+grade's constraints) insertion 274.2 ps and skew 67.8 ps (limits 350 and
+80 ps), PASS; ``scripts/check_pins.tcl`` with every edge exact against
+revision A's floorplan, all checks passed (170 west, north and south pins
+and 66 east pins in place); ``scripts/check_slvt.tcl`` 13.33% of 50,397
+cells, PASS; the scan flush of all eight chains, SCAN PASS; the minimum
+resets on the final netlist, MINIMUM RESET GATES PASS;
+``scripts/check_macro_power.py`` PASS.
