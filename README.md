@@ -88,6 +88,41 @@ standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
 | ECO stage timing against sign-off (check_eco_timing.sh) | within 1 ps | pass, largest gap 0.01 ps (revb_eco1_3) |
 | Macro power (check_macro_power.py) | 18 macros | pass (revb_eco1_3) |
 
+## Revision A at 1.1 GHz (speed grade)
+
+The grade, level xtc_reva_1100, is revision A laid out again from the same
+frozen RTL with clk_core at 909 ps, in revision A's outline and with every
+pin where revision A has it. Its locked limits are revision A's with the
+func period at 0.909 ns. Its constraints (`constraints/func_1100.sdc`)
+differ from revision A's only in the clk_core period and the three bounds
+of one period (specification, Revision A, 1.1 GHz speed grade), and its
+flow (`flow/reva_1100/config.mk`) reads revision A's and adds two
+settings: setup repair to a 20 ps margin from the clock tree on, and a
+post-route ECO stage that repairs setup by Vt swaps alone. It took two
+runs (runs/reva_1100_1.rst, reva_1100_2.rst). The figures below are from
+the ECO stage's database of run reva_1100_2, measured by the sign-off run
+of the checks named (13 checks, all passed, figures recorded), the ECO
+stage's timing and the own scripts.
+
+| Target | Limit | Result |
+|---|---|---|
+| clk_core in func, SS 0.63 V 100 C | 909 ps | 909 ps, 30 ps setup and 10 ps hold uncertainty, 5% OCV |
+| Setup and hold, both modes, SS/TT/FF | slack >= 0 | +15.0 ps (SS), +8.9 ps (FF) |
+| Port paths at SS (sign-off) | slack >= 0 | synchronizer to pk_valid +111.5 ps, to in_ready +140.4 ps; pk_ready to the queue +74.2 ps and in_valid to the ingress +71.5 ps before the ECO stage (worst_paths.tcl) |
+| rst_core_n bound, 909 ps (sign-off) | slack >= 0 | +872.3 ps to the reset mux, +891.4 ps to the clears; through the clear arcs to in_ready +109.5 ps and to pk_valid +92.9 ps (worst_paths.tcl) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 288 ps (limit 320 ps) |
+| Tile latency (tile_cycles) | 38,000 cycles | 32,960 at 0.909 ns (29.96 us) |
+| Outline and pins against revision A, every edge (check_pins.tcl, PINS_EXACT) | exact | pass, 236 of 236 |
+| Utilization | reported against 45% at the start, 55% at most | 45.0% placed, 48.0% routed (sign-off) |
+| Clock insertion, skew (check_clock.tcl, SS) | 350 ps, 80 ps | 274.2 ps, 67.8 ps |
+| Port register skew, clk_core (sign-off) | 45.5 ps | 29.0 ps (SS) |
+| Clock-pin slew at TT (sign-off) | 60 ps | 37.3 ps |
+| SLVT share (check_slvt.tcl) | 28% at most | 13.33% of 50,397 cells |
+| Power over the load window (sign-off) | recorded | 70.4 mW, 55.7 mW of it in the macros |
+| Macro power (check_macro_power.py) | 18 macros | pass |
+| Scan shift, eight chains; minimum resets on the final netlist | pass | pass, pass |
+| Bench (11 runs at 0.909 ns) | pass | pass |
+
 ## Known weaknesses
 
 - ECO 1 leaves in the layout the 40 queue flip-flops that carried the
@@ -119,6 +154,22 @@ standard-cell idle power 9.6% of load, 1.285 of 13.365 mW).
   1.1 ran commit 951d97a, which has the spliced-routing check: revisions A
   and B had nothing to repair, so the stage routed nothing on them, and
   ECO 1 routed its 100 nets through it with no fault.
+- The grade's setup at SS rests on the post-route ECO stage. In both runs
+  one branch of kernel tap 24's buffer tree (a BUFx10 with 44 loads) came
+  out of detailed routing about 30 ps slower than its global-route
+  estimate, and the path through it to lane 1 missed (-2.5 ps, then
+  -9.6 ps); every other path had +12.5 ps or more. The stage mends it by
+  three Vt swaps, and routes the swapped cells' seven nets again, since the
+  swap leaves their wires without pin connections in the database; that
+  routing freed six held neighbours over three attempts. Resizing and
+  buffering, with their nets routed around the held wiring, did not
+  converge in three attempts on either run.
+- The grade's hold at FF is +8.9 ps: hold repair after the tree stopped at
+  +8.4 ps (RSZ-0064), since the 20 ps setup margin left it no room to the
+  flow's 20 ps hold margin.
+- Two builds of the grade's global route from the same inputs in two work
+  folders gave equal repair figures to the last digit but different
+  database checksums; the cause was not traced.
 - Mutant 4 (the processing clock running while idle) survives sign-off's
   mutants check, because the bench may not look inside the block, and so
   does mutant 5 of ECO 1's patched RTL, of the same kind.
@@ -137,19 +188,23 @@ module, and Python 3. Only `signoff run` judges the design. The project's
 own scripts cover what it does not measure: clock skew and insertion, SLVT
 share, idle power of the standard cells, the power of each macro, the scan
 shift simulation, the four-state reset simulations, the minimum-length
-resets on each final netlist, the idle clock gates, revision B's pin
-positions, and the agreement of the ECO stage's timing with sign-off's.
+resets on each final netlist, the idle clock gates, the pin positions of
+revision B and of the grade against revision A, the grade's files against
+revision A's, and the agreement of the ECO stage's timing with sign-off's.
+`scripts/worst_paths.tcl` reports the worst paths by class for the run
+records; it judges nothing.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and unit tests, four-state reset checks, the idle clock-gate check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patch on a copy with its model tests, vectors and `signoff run signoff/xtc_revb_eco1.toml --only lock,design,bench`, revision A through global placement with its floorplan, size and early sign-off checks, and revision B's floorplan (from revision A's netlist) with its pin check, side by side |
+| `make ci` | The test command: model and unit tests, four-state reset checks, the idle clock-gate check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patch on a copy with its model tests, vectors and `signoff run signoff/xtc_revb_eco1.toml --only lock,design,bench`, the grade's files against revision A's and its bench at 0.909 ns, revision A through global placement with its floorplan, size and early sign-off checks, revision B's floorplan (from revision A's netlist) with its pin check, and the grade's synthesis and placement with its floorplan check, pin check and early sign-off checks, side by side |
 | `make final`, `make revb-final` | Each revision to GDS in `build/reva` and `build/revb` |
+| `make reva1100-final`, `make reva1100-eco` | The 1.1 GHz grade to GDS in `build/reva_1100`, and its post-route ECO stage (setup repaired by Vt swaps alone) |
 | `make eco`, `make revb-eco` | The post-route ECO stage: times the routed database at every corner and mode as sign-off does, hands it on unchanged when nothing misses, and otherwise repairs it and routes only the changed nets around the held wiring, into the eco variant |
-| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; ECO 1 and its level xtc_revb_eco1 with the same checks (and the RTL tests on the patched copy), beside revision B's checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; ECO 1 and its level xtc_revb_eco1 with the same checks (and the RTL tests on the patched copy), beside revision B's checks; the 1.1 GHz grade and its level xtc_reva_1100 with revision A's checks and the pin check against revision A on every edge, beside both revisions; `SIGNOFF_FLAGS=--release` for a release |
 | `make revb-eco1` | ECO 1 of revision B: applies `eco/tile_sequence.patch` to a copy in `build/eco1/src`, synthesizes it with the frozen settings, edits revision B's database from the ECO stage with `eco/tile_sequence.tcl` in the post-route ECO stage, and repairs the result there if it misses |
-| `make handoff`, `make revb-handoff`, `make revb-eco1-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
+| `make handoff`, `make revb-handoff`, `make revb-eco1-handoff`, `make reva1100-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
