@@ -122,7 +122,7 @@ stage's timing and the own scripts.
 | Macro power (check_macro_power.py) | 18 macros | pass |
 | Scan shift, eight chains; minimum resets on the final netlist | pass | pass, pass |
 | Bench (11 runs at 0.909 ns) | pass | pass |
-| Hand-off views (make reva1100-handoff) | every arc within 1 ps of the layout | pass, within 0.70 ps |
+| Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | pass, within 0.70 ps |
 
 ## Known weaknesses
 
