@@ -168,9 +168,10 @@ stage's timing and the own scripts.
 - The grade's hold at FF is +8.9 ps: hold repair after the tree stopped at
   +8.4 ps (RSZ-0064), since the 20 ps setup margin left it no room to the
   flow's 20 ps hold margin.
-- Two builds of the grade's global route from the same inputs in two work
-  folders gave equal repair figures to the last digit but different
-  database checksums; the cause was not traced.
+- Builds of the grade in different work folders give databases with
+  different checksums from placement on, while every figure of the flow's
+  logs is equal (the repairs after the tree and at global route to the
+  last digit); the cause was not traced.
 - Mutant 4 (the processing clock running while idle) survives sign-off's
   mutants check, because the bench may not look inside the block, and so
   does mutant 5 of ECO 1's patched RTL, of the same kind.
