@@ -168,6 +168,12 @@ stage's timing and the own scripts.
 - The grade's hold at FF is +8.9 ps: hold repair after the tree stopped at
   +8.4 ps (RSZ-0064), since the 20 ps setup margin left it no room to the
   flow's 20 ps hold margin.
+- `scripts/eco.sh` copies its timing summary to the terminal with
+  `tee /dev/stderr`, which truncates the caller's log when stderr is a
+  file, as in `make signoff`: each level's log in `build/logs` loses what
+  was written before the stage's timing runs, and later lines land behind
+  a stretch of zero bytes (read it with `grep -a`). The results and the
+  verdicts at the end of the log are not affected.
 - Builds of the grade in different work folders give databases with
   different checksums from placement on, while every figure of the flow's
   logs is equal (the repairs after the tree and at global route to the
