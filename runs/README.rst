@@ -48,6 +48,9 @@ reva_1100_1    A11  GDS           -2.5 (so)   -2.5      +5.6 (so)  0         0  
 reva_1100_2    A11  global route  +19.9       0.0       +20.0      0         --                           --
 reva_1100_2    A11  GDS           -9.6 (so)   -9.6      +8.9 (so)  0         0                            47.4%
 reva_1100_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  --        0, 3 Vt swaps, 13 nets       47.4%
+release_1_2    A    GDS           +18.8       0.0       +7.6       0         0                            47.6%
+release_1_2    B    GDS           +19.6       0.0       +15.2      0         0                            51.3%
+release_1_2    A11  ECO           +15.0       0.0       +8.9       0         0                            48.0%
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
@@ -103,6 +106,10 @@ Records
 - release_1_1.rst: the clean-checkout ``make signoff`` of release 1.1, which
   signs off xtc_reva, xtc_revb and xtc_revb_eco1, with every level's
   verdict lines and figures.
+- release_1_2.rst: the clean-checkout ``make signoff`` of release 1.2, which
+  signs off xtc_reva, xtc_revb, xtc_revb_eco1 and the 1.1 GHz grade
+  xtc_reva_1100, with every level's verdict lines and figures against
+  release 1.1.
 - reva_1100_1.rst: the 1.1 GHz grade with revision A's flow, the worst
   paths by class at placement, after the tree and routed, and the ECO
   reroutes that did not converge.

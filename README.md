@@ -6,26 +6,30 @@ crosstalk between neighbouring pixels in two passes, and sends the two
 largest peaks of every pixel to the point-cloud block. It is a flat block in
 ASAP7 at 1.0 GHz with 16 histogram banks and two 128x64 stores, built in two
 outlines from the same RTL: revision A and the 7% narrower revision B.
+Revision A is also laid out at 1.1 GHz, the speed grade of the SoC's upper
+product bin.
 
 ![Revision A routed, M2 to M7 (release_1_0_1)](runs/pictures/release_1_0_1_reva.png)
 
-**Status: all three levels are signed off.** Release 1.1 was run from a
-clean checkout of commit 951d97a, with an empty `build/`, by `make signoff
-SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record runs/release_1_1.rst). The
-command exited 0 after 2 hours 41 minutes: sign-off gave SIGNOFF PASS for
-xtc_reva, xtc_revb and xtc_revb_eco1 (revision B with ECO 1, the tile
-sequence number and restart flag on the peak stream, made by script on
-revision B's database), and every own check passed on each, with no step
-run by hand. `signoff/pending` lists nothing. The RTL is frozen at commit
+**Status: all four levels are signed off.** Release 1.2 was run from a
+clean checkout of commit f4a724c, with an empty `build/`, by `make signoff
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` (record runs/release_1_2.rst). The
+command ended after 3 hours 20 minutes with no error from make: sign-off
+gave SIGNOFF PASS for xtc_reva, xtc_revb, xtc_revb_eco1 (revision B with
+ECO 1, the tile sequence number and restart flag on the peak stream, made
+by script on revision B's database) and xtc_reva_1100 (revision A at
+1.1 GHz), and every own check passed on each, with no step run by hand.
+The figures of the three levels of release 1.1 came out equal to release
+1.1's. `signoff/pending` lists nothing. The RTL is frozen at commit
 17da686, and ECO 1's RTL change is the patch in `eco/`.
 
-Commits after 951d97a change records and documents only; none changes a
+Commits after f4a724c change records and documents only; none changes a
 script that the release ran.
 
 ## Targets and results
 
-Figures are from the release 1.0.1 run of commit 56473d6, which release
-1.1 repeated with the same databases and figures for both revisions.
+Figures are from the release 1.0.1 run of commit 56473d6, which releases
+1.1 and 1.2 repeated with the same figures for both revisions.
 Sign-off times both modes at the slow, typical and fast corners with
 extracted parasitics and 5% OCV.
 
@@ -102,10 +106,16 @@ post-route ECO stage that repairs setup by Vt swaps alone. It took two
 runs (runs/reva_1100_1.rst, reva_1100_2.rst). The figures below are from
 the ECO stage's database of run reva_1100_2, measured by the sign-off run
 of the checks named (13 checks, all passed, figures recorded), the ECO
-stage's timing and the own scripts.
+stage's timing and the own scripts. Release 1.2 rebuilt it with the same
+figures and signed it off (rows marked release 1.2 are from that run).
 
 | Target | Limit | Result |
 |---|---|---|
+| Sign-off, whole run with --release | SIGNOFF PASS | PASS, 29 checks pass (release 1.2) |
+| Static IR drop, VDD and VSS | 3% | 1.65%, 1.76% (release 1.2) |
+| Standard-cell idle power (check_idle_power.py) | 15% of load | 9.7%, 1.43 of 14.77 mW (release 1.2) |
+| ECO stage timing against sign-off (check_eco_timing.sh) | within 1 ps | pass (release 1.2) |
+| Bench (11 runs at 0.909 ns), coverage, mutants, gate-level bench, equivalence, crossings | pass | pass; mutants 27 of 30 and 19 of 20 (release 1.2) |
 | clk_core in func, SS 0.63 V 100 C | 909 ps | 909 ps, 30 ps setup and 10 ps hold uncertainty, 5% OCV |
 | Setup and hold, both modes, SS/TT/FF | slack >= 0 | +15.0 ps (SS), +8.9 ps (FF) |
 | Port paths at SS (sign-off) | slack >= 0 | synchronizer to pk_valid +111.5 ps, to in_ready +140.4 ps; pk_ready to the queue +74.2 ps and in_valid to the ingress +71.5 ps before the ECO stage (worst_paths.tcl) |
@@ -121,7 +131,6 @@ stage's timing and the own scripts.
 | Power over the load window (sign-off) | recorded | 70.4 mW, 55.7 mW of it in the macros |
 | Macro power (check_macro_power.py) | 18 macros | pass |
 | Scan shift, eight chains; minimum resets on the final netlist | pass | pass, pass |
-| Bench (11 runs at 0.909 ns) | pass | pass |
 | Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | pass, within 0.70 ps |
 
 ## Known weaknesses
@@ -216,9 +225,12 @@ records; it judges nothing.
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. In release 1.0.1, `make signoff` took 136 minutes at 7
-threads a revision, side by side, of which detailed routing took 47
-minutes and the whole sign-off run 36 to 37 minutes for each revision. `make handoff` takes about
+committed files. In release 1.2, `make signoff` took 3 hours 20 minutes
+with the four levels (revisions A and B and the grade at 7 threads each,
+side by side, and ECO 1 after revision B's ECO stage); in release 1.0.1,
+with the two revisions alone, it took 136 minutes, of which detailed
+routing took 47 minutes and the whole sign-off run 36 to 37 minutes for
+each revision. Start a release run early in a session. `make handoff` takes about
 18 minutes a revision.
 
 ## Documents
