@@ -48,9 +48,9 @@ reva_1100_1    A11  GDS           -2.5 (so)   -2.5      +5.6 (so)  0         0  
 reva_1100_2    A11  global route  +19.9       0.0       +20.0      0         --                           --
 reva_1100_2    A11  GDS           -9.6 (so)   -9.6      +8.9 (so)  0         0                            47.4%
 reva_1100_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  --        0, 3 Vt swaps, 13 nets       47.4%
-release_1_2    A    GDS           +18.8       0.0       +7.6       0         0                            47.6%
-release_1_2    B    GDS           +19.6       0.0       +15.2      0         0                            51.3%
-release_1_2    A11  ECO           +15.0       0.0       +8.9       0         0                            48.0%
+release_1_2    A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
+release_1_2    B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
+release_1_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  0         0, 3 Vt swaps, 13 nets       48.0%
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
