@@ -183,6 +183,11 @@ figures and signed it off (rows marked release 1.2 are from that run).
   was written before the stage's timing runs, and later lines land behind
   a stretch of zero bytes (read it with `grep -a`). The results and the
   verdicts at the end of the log are not affected.
+- `duplicates --change` lists three repeated blocks added for the grade:
+  its make targets, shaped like revision B's; the slow-corner Liberty
+  reading of `scripts/worst_paths.tcl`, the same as `scripts/check_clock.tcl`;
+  and the exact east-pin loop of `scripts/check_pins.tcl`, shaped like its
+  fixed-pin loop. They were left, since release 1.2 ran these scripts.
 - Builds of the grade in different work folders give databases with
   different checksums from placement on, while every figure of the flow's
   logs is equal (the repairs after the tree and at global route to the
