@@ -31,6 +31,8 @@ module xtc #(
 
   wire        core_reset_n;
   wire        apb_reset_n;
+  wire        reset_seen;
+  wire        reset_taken;
   wire        clk_process;
   wire        request;
   wire        request_write;
@@ -141,7 +143,9 @@ module xtc #(
     .request_wdata      (request_wdata),
     .acknowledge        (acknowledge),
     .response_rdata     (response_rdata),
-    .response_error     (response_error)
+    .response_error     (response_error),
+    .reset_seen         (reset_seen),
+    .reset_taken        (reset_taken)
   );
 
   xtc_regs u_regs (
@@ -167,7 +171,9 @@ module xtc #(
     .kernel_wdata    (kernel_wdata),
     .kernel_rvalid   (kernel_rvalid),
     .kernel_rdata    (kernel_rdata),
-    .kernel_pending  (kernel_pending)
+    .kernel_pending  (kernel_pending),
+    .reset_seen      (reset_seen),
+    .reset_taken     (reset_taken)
   );
 
   // Ports on the free-running clock

@@ -17,7 +17,9 @@ module xtc_apb (
   output reg [31:0] request_wdata,
   input             acknowledge,
   input      [31:0] response_rdata,
-  input             response_error
+  input             response_error,
+  output reg        reset_seen,
+  input             reset_taken
 );
 
   localparam IDLE = 2'd0;
@@ -29,6 +31,7 @@ module xtc_apb (
   reg  [1:0] core_ready;
   wire       core_flag_n;
   wire       acknowledge_sync;
+  wire       reset_taken_sync;
 
   // Core reset flag
   xtc_reset_sync u_core_flag_sync (
@@ -52,12 +55,32 @@ module xtc_apb (
     .data_out (acknowledge_sync)
   );
 
+  // Tell the core side that a core reset was seen
+  // The flag rises when the slave sees a core reset and falls once the core
+  // side has answered it after leaving the reset. Until then no request is
+  // raised, so the core side takes no access that began before the slave saw
+  // the reset. The flag has no APB reset, so that an APB reset cannot cut
+  // this exchange; the core-reset flag sets it from power-up.
+  xtc_sync u_reset_taken_sync (
+    .clk      (pclk),
+    .data_in  (reset_taken),
+    .data_out (reset_taken_sync)
+  );
+
+  always @(posedge pclk) begin
+    if (core_in_reset)
+      reset_seen <= 1'b1;
+    else if (reset_taken_sync)
+      reset_seen <= 1'b0;
+  end
+
   // Decode the steps. Every access passes HOLD, which waits for the
   // acknowledge of the previous access to fall. A request dropped by a reset
   // can still be acknowledged for a few clk_core cycles, and at the specified
   // clock ratio that ends before the next access reaches HOLD.
   wire start  = state == IDLE && !ready && apb_psel && apb_penable;
-  wire raise  = state == HOLD && !core_in_reset && !acknowledge_sync;
+  wire raise  = state == HOLD && !core_in_reset && !reset_seen && !reset_taken_sync &&
+                !acknowledge_sync;
   wire refuse = state == HOLD && core_in_reset;
   wire answer = state == WAIT && (core_in_reset || acknowledge_sync);
   wire failed = core_in_reset || response_error;

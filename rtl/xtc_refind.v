@@ -18,8 +18,11 @@ module xtc_refind (
   reg  [6:0]  in_pixel;
   reg  [4:0]  in_index;
   reg  [63:0] in_data;
-  reg  [15:0] prior_left;
   reg  [15:0] prior;
+  reg         prior_rise;
+  reg  [6:0]  prior_start;
+  reg  [3:0]  rise_at;
+  reg  [6:0]  start_at [0:3];
   reg         mark_valid;
   reg         mark_pass;
   reg         mark_first;
@@ -67,38 +70,72 @@ module xtc_refind (
     end
   end
 
-  // Keep the last two bins of the previous word
+  // Keep the last bin of the previous word, whether it ends a rise (the bins
+  // from the last rise to it are equal), and the bin of that rise
   always @(posedge clk) begin
     if (in_valid) begin
-      prior_left <= in_data[47:32];
-      prior      <= in_data[63:48];
+      prior       <= in_data[63:48];
+      prior_rise  <= rise_at[3];
+      prior_start <= start_at[3];
     end
   end
 
-  // Line up the bins from 4w-2 to 4w+3, with bin 128 taken as zero
-  wire [15:0] bin_at [0:6];
-  assign bin_at[0] = prior_left;
-  assign bin_at[1] = left;
-  assign bin_at[2] = in_data[15:0];
-  assign bin_at[3] = in_data[31:16];
-  assign bin_at[4] = in_data[47:32];
-  assign bin_at[5] = in_data[63:48];
-  assign bin_at[6] = 16'd0;
+  // Follow each run of equal bins from the bin that rose into it
+  // A bin that is higher than the one before starts a rising run, and an equal
+  // bin continues the run that the one before is in. H[-1] is taken as zero.
+  wire [15:0] bin_at [0:4];
+  assign bin_at[0] = left;
+  assign bin_at[1] = in_data[15:0];
+  assign bin_at[2] = in_data[31:16];
+  assign bin_at[3] = in_data[47:32];
+  assign bin_at[4] = in_data[63:48];
 
-  // Mark the peaks among bins 4w-1 to 4w+3
+  reg        run_rise;
+  reg  [6:0] run_from;
+
+  always @* begin
+    run_rise = !first && prior_rise;
+    run_from = prior_start;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (bin_at[i+1] > bin_at[i]) begin
+        run_rise = 1'b1;
+        run_from = {in_index, 2'b00} | i[6:0];
+      end else if (bin_at[i+1] != bin_at[i]) begin
+        run_rise = 1'b0;
+      end
+      rise_at[i]  = run_rise;
+      start_at[i] = run_from;
+    end
+  end
+
+  // Mark the peaks where a rising run falls, among bins 4w-1 to 4w+3
+  // The peak is the run's first bin. Bin 4w+3 is decided with the next word,
+  // except in word 31, where H[128] is taken as zero.
   wire [4:0]  allowed = {last, 3'b111, !first};
   wire [4:0]  peak;
   wire [22:0] candidate [0:4];
+  wire [4:0]  run_rises = {rise_at, prior_rise};
+  wire [6:0]  run_start [0:4];
+  wire [15:0] next_bin [0:4];
+
+  assign run_start[0] = prior_start;
+  assign run_start[1] = start_at[0];
+  assign run_start[2] = start_at[1];
+  assign run_start[3] = start_at[2];
+  assign run_start[4] = start_at[3];
+  assign next_bin[0]  = bin_at[1];
+  assign next_bin[1]  = bin_at[2];
+  assign next_bin[2]  = bin_at[3];
+  assign next_bin[3]  = bin_at[4];
+  assign next_bin[4]  = 16'd0;
 
   genvar c;
   generate
     for (c = 0; c < 5; c = c + 1) begin : g_candidate
-      wire rising  = bin_at[c+1] > bin_at[c];
-      wire holding = bin_at[c+1] >= bin_at[c+2];
-      wire [6:0] bin_number = {in_index, 2'd0} + c - 1;
+      wire falling = bin_at[c] > next_bin[c];
 
-      assign peak[c]      = rising && holding && allowed[c];
-      assign candidate[c] = peak[c] ? {bin_number, bin_at[c+1]} : 23'd0;
+      assign peak[c]      = run_rises[c] && falling && allowed[c];
+      assign candidate[c] = peak[c] ? {run_start[c], bin_at[c]} : 23'd0;
     end
   endgenerate
 

@@ -24,7 +24,9 @@ module xtc_regs (
   output     [63:0] kernel_wdata,
   input             kernel_rvalid,
   input      [63:0] kernel_rdata,
-  output reg        kernel_pending
+  output reg        kernel_pending,
+  input             reset_seen,
+  output reg        reset_taken
 );
 
   localparam IDLE  = 2'd0;
@@ -46,6 +48,8 @@ module xtc_regs (
   reg  [31:0] read_data;
   reg         error;
   wire        request_sync;
+  wire        reset_seen_sync;
+  reg         gate_open;
 
   // Synchronize the request
   xtc_sync u_request_sync (
@@ -53,6 +57,31 @@ module xtc_regs (
     .data_in  (request),
     .data_out (request_sync)
   );
+
+  // Answer the APB side's sight of a core reset
+  // After a core reset the gate is shut. It opens only once the APB side has
+  // shown that it saw a core reset (reset_seen high), has been answered
+  // (reset_taken high), and has dropped its flag with the request low. A
+  // request that the APB side raised before it saw the reset has fallen by
+  // then, so it is never taken.
+  xtc_sync u_reset_seen_sync (
+    .clk      (clk),
+    .data_in  (reset_seen),
+    .data_out (reset_seen_sync)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_taken <= 1'b0;
+      gate_open   <= 1'b0;
+    end else if (reset_seen_sync) begin
+      reset_taken <= 1'b1;
+      gate_open   <= 1'b0;
+    end else if (reset_taken && !request_sync) begin
+      reset_taken <= 1'b0;
+      gate_open   <= 1'b1;
+    end
+  end
 
   // Decode the address, ignoring bits [1:0]
   wire [9:0] word       = request_address[11:2];
@@ -109,7 +138,7 @@ module xtc_regs (
           if (acknowledge) begin
             if (!request_sync)
               acknowledge <= 1'b0;
-          end else if (request_sync) begin
+          end else if (request_sync && gate_open && !reset_seen_sync) begin
             state          <= TAKE;
             kernel_pending <= in_store;
           end

@@ -78,6 +78,11 @@ from = ["u_apb.request", "u_regs.acknowledge"]
 reason = "request and acknowledge of the four-phase handshake are levels, each taken through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_seen", "u_regs.reset_taken"]
+reason = "after a core reset the APB side's flag and the core side's answer are levels of a second four-phase exchange, each taken through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 modes = ["func"]

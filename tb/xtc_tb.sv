@@ -859,7 +859,7 @@ module xtc_tb;
     set_run(1'b1);
   endtask
 
-  // accept either outcome of the write that was in flight when the core reset arrived
+  // a write in flight when the core reset arrived is undone by the reset or never taken
   task automatic reprogram_after_interrupted_write(logic [31:0] scale_written);
     logic [31:0] rdata;
     bit error;
@@ -871,9 +871,9 @@ module xtc_tb;
     read_reg(RATIO, RATIO_RESET, 1'b0);
     read_reg(TILES, 32'h0, 1'b0);
     read_value(SCALE, rdata, error);
-    if (error || (rdata !== SCALE_RESET && rdata !== scale_written))
-      fail($sformatf("SCALE after a core reset during its write: %08h, pslverr %0d", rdata, error));
-    $display("write in flight at the core reset %s", rdata === scale_written ? "took effect after the reset" : "was lost");
+    if (error || rdata !== SCALE_RESET)
+      fail($sformatf("SCALE after a core reset during its write of %08h: %08h, pslverr %0d", scale_written, rdata, error));
+    $display("write in flight at the core reset: SCALE at its reset value after the reset");
     hold_ready_low(50, "after a core reset, before RUN is set");
     program_case(1'b0);
     set_run(1'b1);
@@ -1296,7 +1296,7 @@ module xtc_tb;
       read_reg(CTRL, 32'h0, 1'b0);
       read_reg(RATIO, RATIO_RESET, 1'b0);
       read_value(SCALE, rdata, error);
-      if (error || (rdata !== SCALE_RESET && rdata !== 32'h1357))
+      if (error || rdata !== SCALE_RESET)
         fail($sformatf("SCALE after a core reset at offset %0d: %08h, pslverr %0d", delay, rdata, error));
       read_reg(TILES, 32'h0, 1'b0);
       read_reg(STATUS, 32'h0, 1'b0);
