@@ -48,13 +48,12 @@ fi
 # The post-route ECO stage runs the edit script, routes the changed nets
 # around the held wiring, fills, extracts and streams.
 # Each attempt frees the held nets that the spliced routing breaks rules
-# with, and the next starts over from the start database. On the release
-# database that took five attempts of about 12 minutes, so the nets that
-# they freed (eco/free_nets.txt) are freed from the first attempt, and
-# further ones are found as before.
+# with, and the next starts over from the start database. ECO1_FREE_SEED
+# can name a file of nets to free from the first attempt, found by an
+# earlier run on the same database.
 echo "eco1: editing the routed database"
 ECO_BASE_DIR="$start" ECO_VARIANT=edit ECO_EDIT="$root/eco/tile_sequence.tcl" ECO_SYNTH="$synth" \
-    ECO_ATTEMPTS=8 ECO_FREE_SEED="$root/eco/free_nets.txt" scripts/eco.sh "$config" "$work"
+    ECO_ATTEMPTS=8 ECO_FREE_SEED="${ECO1_FREE_SEED:-}" scripts/eco.sh "$config" "$work"
 
 # Repair the result where it misses
 echo "eco1: timing the edited database, and repairing it where it misses"
