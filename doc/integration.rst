@@ -260,7 +260,9 @@ active low and asserted asynchronously, and each is released through a
 two-stage synchronizer in its own domain, so you can drive them from any
 source. Their minimum lengths, alone and together, are given in the
 interface specification (Resets). The lengths count clock edges, so the
-clock of each domain must run for the whole reset.
+clock of each domain must run for the whole reset. Outside its own reset
+either clock may stop and start again. The block carries on, and an access
+waits until both clocks run.
 
 At power-up, assert both resets together and release them together. Held
 for the minimum length, they bring every register to its reset value from
@@ -286,8 +288,9 @@ in revision A: SEQ in pk_data[31:23] and RESTART in pk_data[55] (interface
 specification, Tile sequence). The point-cloud block sees the following:
 
 - SEQ is the same on every beat of a tile, and steps by 1 from one received
-  tile to the next when no tile was lost. A step of n (modulo 512) shows
-  n - 1 tiles that the block discarded, counted as the block framed them.
+  tile to the next when no tile was lost, or a multiple of 512. A step of n
+  (modulo 512) shows n - 1 tiles, or n - 1 plus a multiple of 512, that the
+  block discarded, counted as the block framed them.
   A missing in_last shows as a step of 2 and a spurious one as a step of 3.
 - RESTART is 1 on the first tile that leaves after a core reset of the
   block, whose SEQ is then the number of tiles that the block took since

@@ -153,10 +153,14 @@ pixels is the kernel once, split between the passes. Their reset values are
 Ingress
 -------
 
-in_ready is high when a tile may start and throughout its ingress. A tile
-may start when RUN is 1 and the previous tile has finished, which is when its
-last peak beat has been accepted, or when it was discarded. RUN is sampled at
+in_ready is high in the cycle after one in which RUN is 1 and the previous
+tile has finished (its last peak beat accepted, or the tile discarded, in
+that cycle or earlier), and throughout the tile's ingress. RUN is sampled at
 the tile boundary only, so clearing it during a tile lets that tile finish.
+A write of RUN = 0 decided in the cycle of a tile's last peak beat still
+lets the next tile start, and after a write of RUN = 1 decided in cycle X,
+in_ready rises in cycle X + 2 at the earliest. A beat offered while in_ready
+is low may be changed or withdrawn.
 
 The block counts accepted beats from 0. A beat with in_last set at count
 4,095 ends a good tile, which is then processed. A misframed tile sets
@@ -164,12 +168,14 @@ ERROR.FRAME and is discarded. No pass runs and no peak beat leaves for it.
 
 - If in_last comes early (at count 0 to 4,094), the tile is discarded at
   that beat. The next beat is beat 0 of a new tile.
-- If in_last comes late (not set at count 4,095), the tile is discarded,
-  and further beats are accepted and dropped up to and including the next
-  beat with in_last set. The beat after that is beat 0 of a new tile.
+- If in_last comes late (not set at count 4,095), the tile is discarded at
+  that beat, and further beats are accepted and dropped up to and including
+  the next beat with in_last set. The beat after that is beat 0 of a new
+  tile.
 
 After a discarded tile, in_ready stays high if RUN is 1, and otherwise falls
-until RUN is set. in_ready is low from the cycle after the last beat of a
+until RUN is set. While beats are dropped, in_ready stays high whatever RUN,
+and it follows RUN after the beat with in_last. in_ready is low from the cycle after the last beat of a
 good tile until the cycle after its last peak beat is accepted.
 
 Peak stream
@@ -194,9 +200,9 @@ Bits       Field
 Tile sequence (revision B from ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision B from ECO 1 on, two fields of every peak beat let you tell
-from the peak stream alone that tiles were lost between two tiles that you
-received. Revision A drives both fields to zero.
+In revision B from ECO 1 on, two fields of every peak beat let you count,
+from the peak stream alone and modulo 512, the tiles lost between two tiles
+that you received. Revision A drives both fields to zero.
 
 SEQ is the number of tiles whose beat 0 was accepted since the core reset
 ended, the tile itself included, modulo 512. The first tile after a core
@@ -212,8 +218,9 @@ carry SEQ 1, because one or more tiles after the reset were discarded.
 To find lost tiles, compare each tile's SEQ with that of the tile you
 received before it:
 
-- With RESTART at 0, a step of 1 (modulo 512) means that no tile was lost,
-  and a step of n means that n - 1 tiles were discarded in between.
+- With RESTART at 0, a step of n (modulo 512) means that n - 1 tiles, or
+  n - 1 plus a multiple of 512, were discarded in between. A step of 1
+  therefore means that no tile was lost, or a multiple of 512.
 - With RESTART at 1, the block was reset since the previous tile, and the
   tiles before the reset cannot be counted. SEQ - 1 tiles after the reset
   were discarded.
@@ -239,7 +246,10 @@ Registers
 The registers are reached over APB (AMBA 3, with PREADY and PSLVERR) at
 32-bit aligned byte addresses. apb_paddr[1:0] is ignored. Each access goes
 from pclk to clk_core over a request and acknowledge handshake, so every
-access has wait states.
+access has wait states: five at the rated clocks (at 1.0 and 1.1 GHz), and
+six when its setup phase falls on the first pclk edge after presetn rises.
+The counts inside and right after a core reset are given under `Core
+reset (rst_core_n)`_.
 
 ========  ===========  ======  ===========  =============================================
 Address   Name         Access  Reset        Fields
@@ -253,11 +263,14 @@ Address   Name         Access  Reset        Fields
 0x400     KERNEL       rw      ..           kernel store, see below
 ========  ===========  ======  ===========  =============================================
 
-Unused bits read 0 and ignore writes. ERROR.FRAME is set by the hardware and
-is otherwise an ordinary bit, which you clear by writing 0. No register has a
-read side effect or a write-one-to-clear bit, so an access that is repeated
-(for example across a reset) does no harm. TILES counts good tiles whose
-last peak beat has been accepted.
+Unused bits read 0 and ignore writes. ERROR.FRAME is set by the hardware
+one cycle after BUSY falls for a discarded tile, and is otherwise an
+ordinary bit, which you clear by writing 0. A set by a misframed tile wins
+over a write to ERROR decided in the same cycle. No register has a read side
+effect or a write-one-to-clear bit, so an access that is repeated (for
+example across a reset) does no harm. TILES counts good tiles whose last
+peak beat has been accepted, and steps in the cycle in which BUSY falls at
+the end of such a tile.
 
 BUSY is 1 from the cycle after beat 0 of a tile is accepted until the cycle
 after the tile ends (its last peak beat is accepted, or it is discarded).
