@@ -159,29 +159,34 @@ class FullScaleSecondPass(Canceller):
 
 
 class PlateauHigh(Canceller):
-    def peaks(self, bins):
+    def peak_list(self, bins):
         found = []
-        for b in range(BINS):
-            left = bins[b - 1] if b > 0 else 0
-            right = bins[b + 1] if b < BINS - 1 else 0
-            if bins[b] >= left and bins[b] > right:
-                found.append((bins[b], b))
-        found.sort(key=lambda peak: (-peak[0], peak[1]))
-        found += [(0, 0), (0, 0)]
-        return (found[0][0], found[0][1], found[1][0], found[1][1])
+        for amplitude, first in Canceller.peak_list(self, bins):
+            last = first
+            while last + 1 < BINS and bins[last + 1] == amplitude:
+                last += 1
+            found.append((amplitude, last))
+        return found
 
 
 class PeakTieHigh(Canceller):
     def peaks(self, bins):
+        found = sorted(self.peak_list(bins), key=lambda peak: (-peak[0], -peak[1]))
+        found += [(0, 0), (0, 0)]
+        return (found[0][0], found[0][1], found[1][0], found[1][1])
+
+
+class RisingPlateau(Canceller):
+    """The earlier rule, which also takes the first bin of a plateau that rises again."""
+
+    def peak_list(self, bins):
         found = []
         for b in range(BINS):
             left = bins[b - 1] if b > 0 else 0
             right = bins[b + 1] if b < BINS - 1 else 0
             if bins[b] > left and bins[b] >= right:
                 found.append((bins[b], b))
-        found.sort(key=lambda peak: (-peak[0], -peak[1]))
-        found += [(0, 0), (0, 0)]
-        return (found[0][0], found[0][1], found[1][0], found[1][1])
+        return found
 
 
 class ThreeSlots(Canceller):
@@ -271,8 +276,8 @@ def lane_faults(taps):
 
 
 VARIANTS = [NoHistoryClear, TieHighOffset, EntryNewLeft, EntrySnapshot, WrapSubtract, TruncatedCorrection,
-            SameScale, FullScaleSecondPass, PlateauHigh, PeakTieHigh, ThreeSlots, RatioAtLeast, ZoneZero,
-            OneTapShort, OneTapLong, SinglePass]
+            SameScale, FullScaleSecondPass, PlateauHigh, PeakTieHigh, RisingPlateau, ThreeSlots, RatioAtLeast,
+            ZoneZero, OneTapShort, OneTapLong, SinglePass]
 
 
 # directed tile
@@ -367,6 +372,24 @@ def directed_case(rng, taps):
     tile[pixel(1, 3)] = [0] * BINS
     add_return(tile[pixel(1, 3)], 20, 1000, width=1.0)
     add_return(tile[pixel(1, 3)], 85, 1000, width=1.0)
+
+    # put plateaus that rise again into a return, each above a lower second return
+    # The earlier peak rule took the first bin of such a plateau as the second
+    # peak. No correction reaches these bins, so the entries keep the shapes.
+    rising = (
+        (pixel(8, 0), [(0, 2, 400), (3, 3, 1100), (4, 4, 500)], (70, 250)),
+        (pixel(9, 0), [(85, 87, 320), (88, 88, 1050), (89, 89, 480)], (20, 150)),
+        (pixel(8, 1), [(10, 11, 293), (12, 12, 1175), (13, 13, 587)], (60, 146)),
+        (pixel(11, 5), [(38, 41, 350), (42, 42, 1000), (43, 43, 600), (44, 44, 200)], (95, 180)),
+        (pixel(13, 1), [(101, 109, 450), (110, 110, 1200), (111, 111, 700)], (30, 300)),
+        (pixel(9, 5), [(50, 51, 200), (52, 53, 420), (54, 54, 980), (55, 55, 400)], (10, 170)),
+        (pixel(15, 5), [(124, 126, 300), (127, 127, 900)], (20, 200)),
+    )
+    for p, runs, (second, level) in rising:
+        tile[p] = [0] * BINS
+        for first, last, height in runs:
+            flat(p, first, last, height)
+        tile[p][second] = level
 
     config.kernel = kernel
     return config, [clamp(tile)]

@@ -48,6 +48,19 @@ def run(m):
     check("largest two of three", peaks(bins_with({5: 7, 50: 9, 20: 7})), (9, 50, 7, 5))
     check("plateau and a later equal peak", peaks(bins_with({30: 8, 31: 8, 32: 3, 33: 8})), (8, 30, 8, 33))
 
+    # plateaus that rise again
+    print("rising plateaus")
+    check("plateau rising to a peak", peaks(bins_with({1: 5, 2: 5, 3: 7})), (7, 3, 0, 0))
+    check("second peak beyond a rising plateau", peaks(bins_with({10: 293, 11: 293, 12: 1175, 13: 587, 60: 146})),
+          (1175, 12, 146, 60))
+    check("falling plateau at bin 127", peaks(bins_with({100: 3, 126: 9, 127: 9})), (9, 126, 3, 100))
+    check("rising plateau into bin 127", peaks(bins_with({124: 6, 125: 6, 126: 2, 127: 8})), (8, 127, 6, 124))
+    check("falling plateau from bin 0", peaks(bins_with({0: 5, 1: 5, 2: 3, 40: 2})), (5, 0, 2, 40))
+    check("rising plateau from bin 0", peaks(bins_with({0: 5, 1: 5, 2: 8, 3: 1})), (8, 2, 0, 0))
+    check("falling plateau across a word boundary", peaks(bins_with({2: 1, 3: 6, 4: 6, 5: 6, 6: 2})), (6, 3, 0, 0))
+    check("rising plateau across a word boundary", peaks(bins_with({6: 4, 7: 4, 8: 4, 9: 7, 20: 3})),
+          (7, 9, 3, 20))
+
     # selection
     print("selection")
     config = m.Config(ratio=32, taps=4)

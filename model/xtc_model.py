@@ -90,14 +90,24 @@ class Canceller:
         self.passes = []
 
     # peak entry
-    def peaks(self, bins):
+    def peak_list(self, bins):
+        """Return (amplitude, bin) of every run of equal bins higher than the bins on both sides, at the run's first bin."""
         found = []
-        for b in range(BINS):
-            left = bins[b - 1] if b > 0 else 0
-            right = bins[b + 1] if b < BINS - 1 else 0
-            if bins[b] > left and bins[b] >= right:
-                found.append((bins[b], b))
-        found.sort(key=lambda peak: (-peak[0], peak[1]))
+        before = 0
+        first = 0
+        while first < BINS:
+            last = first
+            while last + 1 < BINS and bins[last + 1] == bins[first]:
+                last += 1
+            after = bins[last + 1] if last + 1 < BINS else 0
+            if before < bins[first] > after:
+                found.append((bins[first], first))
+            before = bins[first]
+            first = last + 1
+        return found
+
+    def peaks(self, bins):
+        found = sorted(self.peak_list(bins), key=lambda peak: (-peak[0], peak[1]))
         while len(found) < 2:
             found.append((0, 0))
         return (found[0][0], found[0][1], found[1][0], found[1][1])

@@ -71,6 +71,8 @@ module apb_regs_tb;
   reg         kernel_rvalid = 1'b0;
   reg  [63:0] kernel_rdata  = 64'd0;
   wire        kernel_pending;
+  wire        reset_seen;
+  wire        reset_taken;
 
   xtc_apb u_apb (
     .pclk               (pclk),
@@ -90,7 +92,9 @@ module apb_regs_tb;
     .request_wdata      (request_wdata),
     .acknowledge        (acknowledge),
     .response_rdata     (response_rdata),
-    .response_error     (response_error)
+    .response_error     (response_error),
+    .reset_seen         (reset_seen),
+    .reset_taken        (reset_taken)
   );
 
   xtc_regs u_regs (
@@ -116,7 +120,9 @@ module apb_regs_tb;
     .kernel_wdata    (kernel_wdata),
     .kernel_rvalid   (kernel_rvalid),
     .kernel_rdata    (kernel_rdata),
-    .kernel_pending  (kernel_pending)
+    .kernel_pending  (kernel_pending),
+    .reset_seen      (reset_seen),
+    .reset_taken     (reset_taken)
   );
 
   // Error counting
@@ -192,6 +198,34 @@ module apb_regs_tb;
       fail("payload changed while request is high");
     request_seen <= request;
     payload_seen <= {request_write, request_address, request_wdata};
+  end
+
+  // Watch the response from the acknowledge to its capture
+  // The window closes when the request falls, at the pclk edge that captures
+  // the response or in an APB reset. response_held judges the count at the end.
+  bit        response_window = 1'b0;
+  reg [32:0] response_kept;
+  int        response_changes = 0;
+
+  always @(posedge acknowledge) begin
+    #0.001;
+    if (request && !response_window) begin
+      response_window = 1'b1;
+      response_kept   = {response_error, response_rdata};
+    end
+  end
+
+  always @(negedge request)
+    response_window = 1'b0;
+
+  always @(response_rdata or response_error) begin
+    if (response_window && {response_error, response_rdata} !== response_kept) begin
+      response_changes++;
+      if (response_changes <= 10)
+        $display("  response changed from 0x%09h to 0x%09h at %0.3f ns, before the APB side captured it",
+                 response_kept, {response_error, response_rdata}, $realtime);
+      response_kept = {response_error, response_rdata};
+    end
   end
 
   // APB master
@@ -776,6 +810,358 @@ module apb_regs_tb;
     end_test("both_resets");
   endtask
 
+  // Core reset of minimum length cut into an access
+  int        cut_index = 0;
+  bit        cut_run;
+  reg [63:0] cut_word;
+  bit        run_watch = 1'b0;
+  int        run_rises = 0;
+
+  always @(posedge clk_core)
+    if (run_watch && run !== 1'b0)
+      run_rises++;
+
+  // Retry an access that is refused while the core side leaves its reset
+  task automatic retry_access(input bit write, input [11:0] address, input [31:0] data,
+                              output [31:0] read_data);
+    bit error;
+    int refused = 0;
+    do begin
+      apb(write, address, data, read_data, error);
+      if (error)
+        refused++;
+    end while (error && refused < 10);
+    if (error)
+      fail($sformatf("access to 0x%03h refused %0d times after a core reset", address, refused));
+  endtask
+
+  // Count the clk_core cycles from PSEL to the completion of an undisturbed access
+  task automatic access_span(input bit write, input [11:0] address, input [31:0] data, output int span);
+    reg [31:0] read_data;
+    bit        error;
+    real       select_time;
+    fork
+      apb(write, address, data, read_data, error);
+      begin
+        @(posedge psel);
+        select_time = $realtime;
+      end
+    join
+    if (error)
+      fail($sformatf("access to 0x%03h got pslverr", address));
+    span = $rtoi((last_ready_time - select_time) / (2.0 * core_half)) + 1;
+  endtask
+
+  // Run an access with a core reset of four clk_core cycles from a given cycle after PSEL
+  // The state at the assertion is kept, so that the outcome can be told from
+  // what took effect before the reset. RUN is watched from the first clk_core
+  // edge of the reset on.
+  task automatic cut_access(input bit write, input [11:0] address, input [31:0] data, input int cycle,
+                            output [31:0] read_data, output bit error);
+    fork
+      apb(write, address, data, read_data, error);
+      begin
+        @(posedge psel);
+        repeat (cycle) @(posedge clk_core);
+        #(0.2 * core_half);
+        cut_run    = run;
+        cut_word   = store[cut_index];
+        rst_core_n = 1'b0;
+        #(2.0 * core_half);
+        run_watch  = 1'b1;
+        #(6.0 * core_half);
+        rst_core_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_run_write_cut();
+    reg [31:0] read_data;
+    bit        error;
+    int        span;
+    int        errors_at;
+    int        completed = 0;
+    int        refused = 0;
+    int        failing = 0;
+    begin_test("run_write_cut");
+    retry_access(1'b1, CTRL, 32'd0, read_data);
+    access_span(1'b1, CTRL, 32'd1, span);
+    write_check(CTRL, 32'd0, 1'b0);
+    $display("  a CTRL write takes %0d clk_core cycles from PSEL to completion", span);
+
+    for (int cycle = 0; cycle <= span; cycle++) begin
+      errors_at = errors;
+      run_rises = 0;
+      cut_access(1'b1, CTRL, 32'd1, cycle, read_data, error);
+
+      // Judge the completion
+      if (error)
+        refused++;
+      else
+        completed++;
+      if (!error && cut_run !== 1'b1)
+        fail($sformatf("RUN write cut at cycle %0d completed without pslverr but RUN was 0 at the reset", cycle));
+
+      // Check that RUN is 0 after the reset
+      retry_access(1'b0, CTRL, 32'd0, read_data);
+      if (read_data !== 32'd0 || run !== 1'b0)
+        fail($sformatf("CTRL is 0x%08h and run %b after a core reset at cycle %0d", read_data, run, cycle));
+      run_watch = 1'b0;
+      if (run_rises != 0)
+        fail($sformatf("run high at %0d clk_core edges after a core reset at cycle %0d", run_rises, cycle));
+
+      if (errors != errors_at)
+        failing++;
+      if (cycle % 16 == 15 || cycle == span)
+        $display("  core reset swept to cycle %0d of %0d", cycle, span);
+    end
+    $display("  %0d completed, %0d refused, %0d of %0d cycles failed", completed, refused, failing, span + 1);
+    end_test("run_write_cut");
+  endtask
+
+  task automatic test_kernel_write_cut();
+    reg [31:0] read_data;
+    reg [31:0] low;
+    reg [31:0] high;
+    reg [63:0] old_word;
+    reg [63:0] new_word;
+    bit        error;
+    int        span;
+    int        errors_at;
+    int        written = 0;
+    int        kept = 0;
+    int        failing = 0;
+    begin_test("kernel_write_cut");
+
+    // Cut the high half after its low half
+    access_span(1'b1, kernel_high(60), 32'd0, span);
+    $display("  a kernel high-half write takes %0d clk_core cycles from PSEL to completion", span);
+    cut_index = 60;
+    for (int cycle = 0; cycle <= span; cycle++) begin
+      errors_at = errors;
+      old_word  = {32'hC000_0000 | cycle, 32'hD000_0000 | cycle};
+      new_word  = {32'hB000_0000 | cycle, 32'hA000_0000 | cycle};
+      retry_access(1'b1, kernel_low(60), old_word[31:0], read_data);
+      write_check(kernel_high(60), old_word[63:32], 1'b0);
+      write_check(kernel_low(60), new_word[31:0], 1'b0);
+      cut_access(1'b1, kernel_high(60), new_word[63:32], cycle, read_data, error);
+      run_watch = 1'b0;
+
+      // Judge the completion
+      if (!error && cut_word !== new_word)
+        fail($sformatf("high-half write cut at cycle %0d completed without pslverr but the word was 0x%016h at the reset",
+                       cycle, cut_word));
+
+      // Read the word back as software does
+      retry_access(1'b0, kernel_low(60), 32'd0, low);
+      retry_access(1'b0, kernel_high(60), 32'd0, high);
+      if ({high, low} === new_word)
+        written++;
+      else if ({high, low} === old_word)
+        kept++;
+      else
+        fail($sformatf("kernel word 60 reads 0x%016h after a core reset at cycle %0d, expected 0x%016h or 0x%016h",
+                       {high, low}, cycle, old_word, new_word));
+      if (store[60] !== cut_word)
+        fail($sformatf("kernel word 60 changed from 0x%016h to 0x%016h after a core reset at cycle %0d",
+                       cut_word, store[60], cycle));
+
+      if (errors != errors_at)
+        failing++;
+      if (cycle % 16 == 15 || cycle == span)
+        $display("  core reset swept to cycle %0d of %0d", cycle, span);
+    end
+    $display("  high half: %0d written, %0d kept, %0d of %0d cycles failed", written, kept, failing, span + 1);
+
+    // Cut the low half and check the holding register with another word
+    access_span(1'b1, kernel_low(62), 32'd0, span);
+    $display("  a kernel low-half write takes %0d clk_core cycles from PSEL to completion", span);
+    cut_index = 62;
+    failing   = 0;
+    for (int cycle = 0; cycle <= span; cycle++) begin
+      errors_at = errors;
+      cut_access(1'b1, kernel_low(62), 32'hE000_0000 | cycle, cycle, read_data, error);
+      run_watch = 1'b0;
+      retry_access(1'b1, kernel_high(61), 32'hF000_0000 | cycle, read_data);
+      retry_access(1'b0, kernel_low(61), 32'd0, low);
+      if (low !== 32'd0 || store[61] !== {32'hF000_0000 | cycle, 32'd0})
+        fail($sformatf("holding register loaded after a core reset at cycle %0d: word 61 is 0x%016h, low half reads 0x%08h",
+                       cycle, store[61], low));
+
+      if (errors != errors_at)
+        failing++;
+      if (cycle % 16 == 15 || cycle == span)
+        $display("  core reset swept to cycle %0d of %0d", cycle, span);
+    end
+    $display("  low half: %0d of %0d cycles failed", failing, span + 1);
+    end_test("kernel_write_cut");
+  endtask
+
+  // Read cut by a core reset after the pclk edge that sampled its acknowledge
+  // The reset lasts four clk_core cycles and 3 to 12 ns more, and starts 0.5
+  // to 9.5 ns after that edge, so it always begins before the capture.
+  task automatic test_read_cut();
+    reg [31:0] read_data;
+    reg [31:0] value;
+    bit        error;
+    int        changes_at;
+    int        errors_at;
+    int        completed = 0;
+    int        refused = 0;
+    int        failing = 0;
+    real       length;
+    begin_test("read_cut");
+    changes_at = response_changes;
+    for (int extra = 3; extra <= 12; extra++) begin
+      length = 8.0 * core_half + extra;
+      for (int step = 0; step < 10; step++) begin
+        errors_at = errors;
+        retry_access(1'b1, RATIO, 32'h0000_005A, read_data);
+        fork
+          apb(1'b0, RATIO, 32'd0, read_data, error);
+          begin
+            @(posedge psel);
+            @(posedge acknowledge);
+            @(posedge pclk);
+            #(0.5 + step);
+            rst_core_n = 1'b0;
+            #(length);
+            rst_core_n = 1'b1;
+          end
+        join
+
+        // Judge the completion and the reset
+        if (error) begin
+          refused++;
+          if (read_data !== 32'd0)
+            fail($sformatf("refused RATIO read returned 0x%08h", read_data));
+        end else begin
+          completed++;
+          if (read_data !== 32'h0000_005A)
+            fail($sformatf("RATIO read cut by a %0.1f ns core reset %0.1f ns after the sampling edge returned 0x%08h",
+                           length, 0.5 + step, read_data));
+        end
+        retry_access(1'b0, RATIO, 32'd0, value);
+        if (value !== 32'h0000_0020)
+          fail($sformatf("RATIO is 0x%08h after a core reset", value));
+
+        if (errors != errors_at)
+          failing++;
+      end
+      $display("  core reset of %0.1f ns swept over a pclk period", length);
+    end
+    if (response_changes != changes_at)
+      fail($sformatf("%0d response changes before capture in cut reads", response_changes - changes_at));
+    $display("  %0d completed, %0d refused, %0d of 100 reads failed", completed, refused, failing);
+    end_test("read_cut");
+  endtask
+
+  // First access after a core reset of minimum length
+  // The reset starts 1 ns after a pclk edge, so its release falls inside a
+  // pclk cycle at both clock sets. Offset 0 is the first pclk edge after it.
+  localparam int LAST_OFFSET     = 20;
+  localparam int REFUSED_WAITS   = 2;
+  localparam int HANDSHAKE_WAITS = 9;
+  localparam int NORMAL_WAITS    = 5;
+
+  // Expect the normal count from offset 8 on. The APB side sees the reset
+  // for up to four pclk cycles after the release, and the handshake after it
+  // adds up to four wait states.
+  localparam int SETTLED_OFFSET  = 8;
+
+  task automatic read_after_core_reset(input int offset, output [31:0] read_data, output bit error,
+                                       output int waits);
+    int edges;
+
+    // Give a reset of four clk_core cycles
+    @(posedge pclk);
+    #1;
+    rst_core_n = 1'b0;
+    #(8.0 * core_half);
+    rst_core_n = 1'b1;
+
+    // Set up the read at the chosen edge
+    repeat (offset) @(posedge pclk);
+    #1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = RATIO;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+
+    // Wait for the completion
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+    end while (!pready && edges < 400);
+    if (edges >= 400)
+      fail($sformatf("read at offset %0d timed out", offset));
+    waits     = edges - 1;
+    read_data = prdata;
+    error     = pslverr;
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic test_first_access_after_core_reset();
+    reg [31:0] read_data;
+    bit        error;
+    int        waits;
+    int        largest_waits = -1;
+    string     outcome;
+    string     refused_offsets = "";
+    begin_test("first_access_after_core_reset");
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      // Load a value that the reset must clear
+      retry_access(1'b1, RATIO, 32'h0000_005A, read_data);
+
+      read_after_core_reset(offset, read_data, error, waits);
+      outcome = error ? "PSLVERR" : "OKAY";
+      $display("  offset %2d: %0d wait states, %s", offset, waits, outcome);
+
+      // Judge the read
+      if (error) begin
+        refused_offsets = {refused_offsets, $sformatf(" %0d", offset)};
+        if (waits != REFUSED_WAITS)
+          fail($sformatf("refused read at offset %0d took %0d wait states, expected %0d",
+                         offset, waits, REFUSED_WAITS));
+        if (read_data !== 32'd0)
+          fail($sformatf("refused read at offset %0d returned 0x%08h", offset, read_data));
+      end else begin
+        if (waits > largest_waits)
+          largest_waits = waits;
+        if (read_data !== 32'h0000_0020)
+          fail($sformatf("read at offset %0d returned 0x%08h, expected the reset value 0x00000020",
+                         offset, read_data));
+        if (!slow_core && waits > HANDSHAKE_WAITS)
+          fail($sformatf("read at offset %0d took %0d wait states, at most %0d allowed",
+                         offset, waits, HANDSHAKE_WAITS));
+      end
+      if (!slow_core && offset >= SETTLED_OFFSET && (error || waits != NORMAL_WAITS))
+        fail($sformatf("read at offset %0d took %0d wait states with pslverr %0d, expected %0d without",
+                       offset, waits, error, NORMAL_WAITS));
+    end
+
+    if (largest_waits < 0)
+      fail("no read after the reset completed without pslverr");
+    $display("  largest count without pslverr %0d wait states", largest_waits);
+    $display("  pslverr at offsets:%s", refused_offsets == "" ? " none" : refused_offsets);
+    end_test("first_access_after_core_reset");
+  endtask
+
+  // Response stability over the whole run
+  task automatic test_response_held();
+    begin_test("response_held");
+    $display("  %0d response changes before capture over the run", response_changes);
+    if (response_changes != 0)
+      fail($sformatf("%0d response changes before the APB side captured them", response_changes));
+    end_test("response_held");
+  endtask
+
   // Watchdog
   initial begin
     #50ms;
@@ -792,12 +1178,17 @@ module apb_regs_tb;
     test_busy_lockout();
     test_frame_and_tiles();
     test_kernel();
+    test_run_write_cut();
+    test_kernel_write_cut();
+    test_read_cut();
+    test_first_access_after_core_reset();
     if (!slow_core) begin
       test_core_reset_sweep();
       test_first_cycle();
       test_apb_reset_sweep();
       test_both_resets();
     end
+    test_response_held();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
