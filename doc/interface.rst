@@ -83,8 +83,10 @@ the tile do not exist. The zone of word w is z = w div 8 (bins 32z to 32z+31).
 Peaks
 ~~~~~
 
-A bin b is a peak when H[b] > H[b-1] and H[b] >= H[b+1], with H[-1] and
-H[128] taken as 0. A plateau therefore gives one peak, at its lowest bin.
+A bin b is a peak when H[b] > H[b-1] and the first later bin that differs
+from H[b] is lower, with H[-1] and H[128] taken as 0. A plateau that falls
+therefore gives one peak, at its lowest bin, and a plateau that rises again
+gives none (bins 0, 5, 5, 7, 0 give one peak, at bin 3).
 The peak entry holds the two peaks of largest amplitude: (a0, b0) is the
 largest, and (a1, b1) the next. Between peaks of equal amplitude, the lower
 bin comes first. Where a pixel has one peak, a1 and b1 are 0, and where it
@@ -334,8 +336,16 @@ Core reset (rst_core_n)
   assertion, and until four pclk cycles after the core leaves reset. In that
   time every access completes with PSLVERR without reaching the core (two
   wait states, one more right after an APB reset as described below), and
-  returns 0. An access that is waiting for the core when
-  the reset arrives may or may not take effect, and completes with PSLVERR.
+  returns 0.
+- An access that the APB side began before it saw the core reset takes
+  effect before the reset or not at all. It completes with PSLVERR unless
+  its acknowledge reached the APB side first, in which case it took effect
+  before the reset.
+- After the APB side stops seeing the core reset, the two sides confirm the
+  reset over a second handshake before the next access reaches the core. An
+  access that starts in that time waits for it, with up to four more wait
+  states (nine at the rated clocks, as the unit test
+  first_access_after_core_reset measures).
 
 APB reset (presetn)
 ~~~~~~~~~~~~~~~~~~~

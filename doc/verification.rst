@@ -19,8 +19,9 @@ test=workload                 2,500 idle cycles, then two back-to-back tiles wit
                               idle and load windows.
 test=directed                 one group of four banks for a victim and all its aggressors,
                               history cleared at word 0, ties, correction above 2^16, the
-                              v-1 and v-2 rules, writes refused during a tile, RUN cleared
-                              mid-tile, and the arithmetic stress tile
+                              v-1 and v-2 rules, plateaus that rise again (seven pixels),
+                              writes refused during a tile, RUN cleared mid-tile, and the
+                              arithmetic stress tile
 test=framing                  in_last early, at beat 0 and late, ERROR.FRAME, discard
 test=registers                reset values, PSLVERR cases, all 128 kernel words, core reset
                               while idle
@@ -46,7 +47,11 @@ and pclk runs 3 ps slow against 10 ns, so its phase drifts through every
 clk_core phase during a run.
 
 Other tests stand beside the bench. ``tests/unit/run_apb_regs.sh`` tests
-the APB slave and registers alone. ``tests/fourstate/run.sh`` holds both
+the APB slave and registers alone. Besides the register rules, it sweeps a
+minimum-length core reset over every clk_core cycle of a RUN write, a
+kernel write (high and low half) and a read, checks that the response does
+not change between the acknowledge and its capture, and measures the wait
+states of the first access after a core reset. ``tests/fourstate/run.sh`` holds both
 resets for 60 ns from an all-X start in Icarus and checks that the control
 outputs are known after them. ``tests/fourstate/run_minimum.sh`` holds both
 resets for exactly the minimum length from an all-X start, starts an APB
