@@ -97,6 +97,21 @@ proc drive_scan_out {block name net} {
 # Stitch the chains
 for {set chain 0} {$chain < 8} {incr chain} {
     set ordered [snake [lindex $chains $chain] $dbu]
+
+    # Keep a synchronizer's first stage off the end of the chain
+    # The last flop drives scan_out, and a first stage may feed nothing but
+    # its second stage outside shift. The nearest other flop before it
+    # takes the end instead.
+    if {[string match *stage1* [[lindex $ordered end] getName]]} {
+        set index [expr {[llength $ordered] - 2}]
+        while {$index >= 0 && [string match *stage1* [[lindex $ordered $index] getName]]} {
+            incr index -1
+        }
+        set moved [lindex $ordered $index]
+        set ordered [linsert [lreplace $ordered $index $index] end $moved]
+        puts "scan: chain $chain ends on [$moved getName], not on a synchronizer's first stage"
+    }
+
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $ordered {
         set scan_input [$inst findITerm SI]
