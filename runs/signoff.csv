@@ -4,19 +4,19 @@ xtc_reva,bench_idle_start_ns,21196
 xtc_reva,bench_load_end_ns,97807
 xtc_reva,bench_load_start_ns,23696
 xtc_reva,bench_tile_cycles,32960
-xtc_reva,cell_area_um2,6892.9
+xtc_reva,cell_area_um2,6903.54
 xtc_reva,core_area_um2,40053.7
 xtc_reva,die_area_um2,41849.5
-xtc_reva,excepted_endpoints,1176
+xtc_reva,excepted_endpoints,1196
 xtc_reva,exceptions,20
-xtc_reva,hold_slack_ns,0.007554
+xtc_reva,hold_slack_ns,0.010329
 xtc_reva,max_delays_ns,11
 xtc_reva,period_ns,1
-xtc_reva,power_mw,63.9887
-xtc_reva,setup_slack_ns,0.018824
-xtc_reva,synth_cells,42804
-xtc_reva,timed_endpoints,27902
-xtc_reva,wire_length_um,332150
+xtc_reva,power_mw,64.0778
+xtc_reva,setup_slack_ns,0.029306
+xtc_reva,synth_cells,42925
+xtc_reva,timed_endpoints,27936
+xtc_reva,wire_length_um,336476
 xtc_reva_1100,bench_idle_end_ns,23470
 xtc_reva_1100,bench_idle_start_ns,21196
 xtc_reva_1100,bench_load_end_ns,90912
@@ -40,19 +40,19 @@ xtc_revb,bench_idle_start_ns,21196
 xtc_revb,bench_load_end_ns,97807
 xtc_revb,bench_load_start_ns,23696
 xtc_revb,bench_tile_cycles,32960
-xtc_revb,cell_area_um2,6895.45
+xtc_revb,cell_area_um2,6903.51
 xtc_revb,core_area_um2,37200.1
 xtc_revb,die_area_um2,38917.9
-xtc_revb,excepted_endpoints,1192
+xtc_revb,excepted_endpoints,1196
 xtc_revb,exceptions,20
-xtc_revb,hold_slack_ns,0.01515
+xtc_revb,hold_slack_ns,0.007373
 xtc_revb,max_delays_ns,11
 xtc_revb,period_ns,1
-xtc_revb,power_mw,64.1923
-xtc_revb,setup_slack_ns,0.019588
-xtc_revb,synth_cells,42804
-xtc_revb,timed_endpoints,27982
-xtc_revb,wire_length_um,324491
+xtc_revb,power_mw,64.2324
+xtc_revb,setup_slack_ns,0.035618
+xtc_revb,synth_cells,42925
+xtc_revb,timed_endpoints,28000
+xtc_revb,wire_length_um,323295
 xtc_revb_eco1,bench_idle_end_ns,23696
 xtc_revb_eco1,bench_idle_start_ns,21196
 xtc_revb_eco1,bench_load_end_ns,97807
