@@ -58,16 +58,16 @@ xtc_revb_eco1,bench_idle_start_ns,21196
 xtc_revb_eco1,bench_load_end_ns,97807
 xtc_revb_eco1,bench_load_start_ns,23696
 xtc_revb_eco1,bench_tile_cycles,32960
-xtc_revb_eco1,cell_area_um2,6903.72
+xtc_revb_eco1,cell_area_um2,6911.78
 xtc_revb_eco1,core_area_um2,37200.1
 xtc_revb_eco1,die_area_um2,38917.9
-xtc_revb_eco1,excepted_endpoints,1214
+xtc_revb_eco1,excepted_endpoints,1218
 xtc_revb_eco1,exceptions,20
-xtc_revb_eco1,hold_slack_ns,0.003024
+xtc_revb_eco1,hold_slack_ns,0.003075
 xtc_revb_eco1,max_delays_ns,11
 xtc_revb_eco1,period_ns,1
-xtc_revb_eco1,power_mw,64.2164
-xtc_revb_eco1,setup_slack_ns,0.01959
-xtc_revb_eco1,synth_cells,42771
-xtc_revb_eco1,timed_endpoints,28026
-xtc_revb_eco1,wire_length_um,325135
+xtc_revb_eco1,power_mw,64.2514
+xtc_revb_eco1,setup_slack_ns,0.035618
+xtc_revb_eco1,synth_cells,42990
+xtc_revb_eco1,timed_endpoints,28044
+xtc_revb_eco1,wire_length_um,323774
