@@ -22,19 +22,19 @@ xtc_reva_1100,bench_idle_start_ns,21196
 xtc_reva_1100,bench_load_end_ns,90912
 xtc_reva_1100,bench_load_start_ns,23470
 xtc_reva_1100,bench_tile_cycles,32960
-xtc_reva_1100,cell_area_um2,7018.74
+xtc_reva_1100,cell_area_um2,6959.52
 xtc_reva_1100,core_area_um2,40053.7
 xtc_reva_1100,die_area_um2,41849.5
-xtc_reva_1100,excepted_endpoints,1178
+xtc_reva_1100,excepted_endpoints,1194
 xtc_reva_1100,exceptions,20
-xtc_reva_1100,hold_slack_ns,0.008875
+xtc_reva_1100,hold_slack_ns,0.012695
 xtc_reva_1100,max_delays_ns,10.909
 xtc_reva_1100,period_ns,0.909
-xtc_reva_1100,power_mw,70.4286
-xtc_reva_1100,setup_slack_ns,0.01502
-xtc_reva_1100,synth_cells,42804
-xtc_reva_1100,timed_endpoints,27894
-xtc_reva_1100,wire_length_um,335049
+xtc_reva_1100,power_mw,70.2938
+xtc_reva_1100,setup_slack_ns,0.014717
+xtc_reva_1100,synth_cells,42925
+xtc_reva_1100,timed_endpoints,27986
+xtc_reva_1100,wire_length_um,335539
 xtc_revb,bench_idle_end_ns,23696
 xtc_revb,bench_idle_start_ns,21196
 xtc_revb,bench_load_end_ns,97807
