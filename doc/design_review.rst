@@ -131,8 +131,12 @@ Second review of the plan
        refused for whole tiles.
      - medium
      - CTRL.RUN, cleared by a core reset and writable at any time. in_ready
-       stays low at a tile boundary while RUN is 0.
-     - ``test=core_reset``; ``test=directed`` (RUN cleared mid-tile)
+       stays low at a tile boundary while RUN is 0. After a core reset the
+       core side takes no access until the APB side has shown that it saw
+       the reset, so a RUN write that the reset cut cannot set RUN after it.
+     - ``test=core_reset``; ``test=directed`` (RUN cleared mid-tile); the
+       unit test of the APB slave and registers (run_write_cut,
+       kernel_write_cut, read_cut)
    * - 12
      - The APB slave's state registers sampled a core-reset flag that was
        asserted asynchronously to pclk, so PREADY and PSLVERR could resolve

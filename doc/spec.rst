@@ -154,6 +154,12 @@ handshake whose payload is held while the request is high. The core's
 reset state crosses into pclk through a synchronizer that the core reset
 clears at once, followed by two ordinary pclk flip-flops. The slave reads
 only their output, so assertion and release are both synchronous to pclk.
+After a core reset the core side shuts its request gate. The slave raises
+reset_seen once it has seen the reset, raises no request until the
+exchange is over, and drops reset_seen when the core side answers with
+reset_taken. The core side opens the gate when reset_seen has fallen with
+the request low, so it never takes a request that the slave raised before
+it saw the reset. Both levels cross through two-flop synchronizers.
 
 Floorplan
 ---------

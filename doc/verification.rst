@@ -142,12 +142,12 @@ lock,design,bench``. The whole sign-off run of xtc_revb_eco1 in ``make
 signoff`` adds coverage, mutants and the gate-level runs on the patched
 RTL and on the ECO's final netlist.
 
-On the ECO's database of run revb_eco1_3, the whole sign-off run of
-xtc_revb_eco1 (not with --release) gave SIGNOFF PASS with 30 checks
-passed, among them bench (16 of 16 items), coverage, gatesim on the
-patched synthesis and the ECO's netlist, and mutants: 27 of 30 caught in
-all modules and 19 of 20 in control logic. The survivors are mutants 0,
-11 and 109 of the frozen RTL (below) and mutant 5, the ingress drain term
+On the ECO's database of release 1.3, the whole sign-off run of
+xtc_revb_eco1 gave SIGNOFF PASS, among them bench (16 of 16 items),
+coverage (610 of 610 lines, 356 of 357 branches), gatesim on the patched
+synthesis and the ECO's netlist, and mutants: 27 of 30 caught in all
+modules and 19 of 20 in control logic. The survivors are mutants 0, 12 and
+109, the same as in revision A (below), and mutant 5, the ingress drain term
 of the processing clock enable stuck at 1, which keeps the processing
 clock running while idle. Like mutant 4 of the frozen RTL it cannot be
 seen at the ports. ``tests/idle/run_idle_gates.sh``, run on a copy of the
@@ -278,11 +278,11 @@ Results
 -------
 
 =================================  ============================  ============================
-Check                              release_1_0_1, revision A     release_1_0_1, revision B
+Check                              release_1_3, revision A       release_1_3, revision B
 =================================  ============================  ============================
 bench, 11 runs                     pass                          pass
-line coverage                      100% (570 of 570)             100% (570 of 570)
-branch coverage                    99.7% (338 of 339)            99.7% (338 of 339)
+line coverage                      100% (597 of 597)             100% (597 of 597)
+branch coverage                    99.7% (348 of 349)            99.7% (348 of 349)
 mutants caught, all modules        27 of 30                      27 of 30
 mutants caught, control logic      19 of 20                      19 of 20
 gate level, 22 runs                pass                          pass
@@ -295,18 +295,18 @@ four-state and idle-gate checks    pass (RTL, run once)          same RTL
 Both revisions run the same RTL and bench, so the bench, coverage and
 mutant figures are the same, and both runs draw the same mutants. The
 netlist checks (gate level, equivalence, scan and the minimum resets) are
-each revision's own. All figures are from the clean-checkout run of
-release 1.0.1 (commit 56473d6, runs/release_1_0_1.rst).
+each revision's own. All figures are from release 1.3
+(runs/release_1_3.rst), on the mended RTL of commit cf3d860.
 
 Survivors and known weaknesses
 ------------------------------
 
-The four surviving mutants of release 1.0.1 are listed below. They are the
-same four as in runs reva_route_6 and revb_route_1, since the draw did not
-change. In the control draw, mutants 101 and 111 were set aside by
-sign-off's rules for RAM pins and scan mode, and redrawn. Each survivor was traced
-through the RTL in the survivor analysis of the mutants check at commit
-22ff699, which drew the same four. None changes a port or a register value
+The four surviving mutants of release 1.3 are listed below. They are the
+four of releases 1.0.1 to 1.2; the mended RTL moved the third from number
+11 to number 12 of the draw. In the control draw, mutants 101 and 111 were
+set aside by sign-off's rules for RAM pins and scan mode, and redrawn. Each
+survivor was traced through the RTL in the survivor analysis of the
+mutants check at commit 22ff699. None changes a port or a register value
 that the specification fixes, so no test of specified behaviour can catch
 it, and they stand as survivors.
 
@@ -327,7 +327,7 @@ it, and they stand as survivors.
        the gated clock inside the block and catches it (2,000 edges in each
        2,000-cycle idle window, with the mutant applied by hand to a copy
        of the RTL), but it runs outside sign-off.
-   * - u_apb.u_core_flag_sync.stage2 without reset (mutant 11)
+   * - u_apb.u_core_flag_sync.stage2 without reset (mutant 12)
      - The slave sees a core reset on the third pclk edge instead of the
        second, within the four-cycle bound of the specification. The
        analysis also ran it with seeds 11 to 16 of five tests, and all 30
@@ -362,11 +362,27 @@ it, and they stand as survivors.
      - only sampled over APB
    * - RUN cleared while a late tile's beats are dropped
      - not tested
+   * - core resets closer together than the exchange that follows each
+     - The core side's request gate after a core reset is tested with
+       single minimum-length resets swept over every clk_core cycle of an
+       access, and with the overlapping resets of test=reset_overlap. Two
+       core resets within the few pclk cycles of that exchange are not
+       tested, and no proof covers them.
+   * - first access after a core reset
+     - The unit test measures its wait states (at most nine) at one phase
+       of the release against pclk only.
+   * - read cut by a core reset
+     - read_cut in the unit test reaches only reads that complete OKAY.
+   * - the earlier request fault
+     - The unit test's cut-access sweeps failed on the earlier RTL in the
+       nominal clock set only. With clk_core slower than pclk the APB side
+       sees the reset before the core leaves it, and those sweeps passed
+       on the earlier RTL too.
 
 Not run yet
 -----------
 
-Every check of the results table ran in release 1.0.1. The model, unit
+Every check of the results table ran in release 1.3. The model, unit
 and vector checks run in CI only. ``tests/idle/run_idle_gates.sh`` runs on
 the RTL only, so no netlist is checked for closed clock gates
 while idle. Sign-off's gatesim runs the eleven bench runs on the netlists
