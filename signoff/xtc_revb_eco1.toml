@@ -27,9 +27,10 @@ max = 100
 figure = "cells_moved"
 max = 0
 
-# The ECO script's count of nets that it routes (runs/revb_eco1_2.rst):
-# "eco: routing 100 nets around held wiring", 84 nets whose pins changed
-# and 16 held nets freed after rule faults next to them
+# The ECO script's count of nets that it routes on release 1.2's database
+# (runs/revb_eco1_2.rst): "eco: routing 100 nets around held wiring", 84
+# nets whose pins changed and 16 held nets freed after rule faults next to
+# them. On release 1.3's database it rerouted 96 (runs/repair_1.rst).
 [[goal]]
 figure = "nets_rerouted"
 max = 100
