@@ -9,7 +9,9 @@ sign-off's own figures are in the records and in signoff.csv. The ECO 1
 rows give the post-route ECO stage's timing, taken as sign-off times (setup
 at SS, hold at FF, both modes). Rev A11 is revision A at the 1.1 GHz
 grade (level xtc_reva_1100, clk_core 909 ps); its figures marked (so) are
-the post-route ECO stage's timing as sign-off times it, its global route
+the post-route ECO stage's timing as sign-off times it (as are the rows of
+repair_1 and release_1_3 so marked, whose utilization is sign-off's), its
+global route
 figures the flow's repair, and its utilization that of
 ``scripts/worst_paths.tcl`` without taps and fill. A dash means
 the stage was not reached or the figure was not read.
@@ -51,6 +53,14 @@ reva_1100_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  --        0, 
 release_1_2    A    GDS           +18.8       0.0       +21.8      0         0                            47.6%
 release_1_2    B    GDS           +19.6       0.0       +42.6      0         0                            51.3%
 release_1_2    A11  ECO           +15.0 (so)  0.0       +8.9 (so)  0         0, 3 Vt swaps, 13 nets       48.0%
+repair_1       A    GDS           +29.3 (so)  0.0       +10.3 (so) 0         0                            47.7%
+repair_1       B    GDS           +35.6 (so)  0.0       +7.4 (so)  0         0                            51.3%
+repair_1       B    ECO 1 GDS     +35.6 (so)  0.0       +3.1 (so)  --        0 after 4 attempts           --
+repair_1       A11  clock tree    +20.1       0.0       +19.2      --        --                           --
+repair_1       A11  ECO           +14.7 (so)  0.0       +12.7 (so) 0         0, 2 slew repairs, 8 nets    47.8%
+release_1_3    A    GDS           +29.3 (so)  0.0       +10.3 (so) 0         0                            47.7%
+release_1_3    B    GDS           +35.6 (so)  0.0       +7.4 (so)  0         0                            51.3%
+release_1_3    A11  ECO           +14.7 (so)  0.0       +12.7 (so) 0         0, 2 slew repairs, 8 nets    47.8%
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
@@ -116,4 +126,9 @@ Records
 - reva_1100_2.rst: setup repair to 20 ps from the tree on, the one tap-tree
   branch that routing made 30 ps slower, and the Vt-swap repair of the ECO
   stage, the database that was recorded for the grade.
+- repair_1.rst: every level laid out again from the mended RTL, the
+  grade's scan chain that ended on a synchronizer's first stage, and the
+  grade's slew repair in the ECO stage.
+- release_1_3.rst: the sign-off of the four levels of run repair_1 with
+  --release, with every level's verdict lines and figures.
 - checks.rst: each check of the project's own and the bad input it failed on.
