@@ -191,7 +191,10 @@ below are from release 1.3, which repeated run repair_1's.
   reading of `scripts/worst_paths.tcl`, the same as `scripts/check_clock.tcl`;
   and the exact east-pin loop of `scripts/check_pins.tcl`, shaped like its
   fixed-pin loop. They were left, since releases 1.2 and 1.3 ran these
-  scripts.
+  scripts. Against release 1.2 it also lists the reset pulse and the
+  judging of a completion, repeated in eight places by the new sweeps of
+  the unit test (`tests/unit/apb_regs_tb.sv`), where the existing
+  `reset_core` task could serve; they were left as run.
 - Builds of the grade in different work folders give databases with
   different checksums from placement on, while every figure of the flow's
   logs is equal (the repairs after the tree and at global route to the
