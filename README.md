@@ -233,6 +233,7 @@ records; it judges nothing.
 | `make reva1100-final`, `make reva1100-eco` | The 1.1 GHz grade to GDS in `build/reva_1100`, and its post-route ECO stage (setup repaired by Vt swaps alone) |
 | `make eco`, `make revb-eco` | The post-route ECO stage: times the routed database at every corner and mode as sign-off does, hands it on unchanged when nothing misses, and otherwise repairs it and routes only the changed nets around the held wiring, into the eco variant |
 | `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; ECO 1 and its level xtc_revb_eco1 with the same checks (and the RTL tests on the patched copy), beside revision B's checks; the 1.1 GHz grade and its level xtc_reva_1100 with revision A's checks and the pin check against revision A on every edge, beside both revisions; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff-reva`, `make signoff-revb` (`SIGNOFF_ECO1=1` for ECO 1 beside it), `make signoff-reva-1100` | One level of `make signoff`: its flow where not yet built, the ECO stage, its own checks and its whole sign-off run, as release 1.3 ran them |
 | `make revb-eco1` | ECO 1 of revision B: applies `eco/tile_sequence.patch` to a copy in `build/eco1/src`, synthesizes it with the frozen settings, edits revision B's database from the ECO stage with `eco/tile_sequence.tcl` in the post-route ECO stage, and repairs the result there if it misses |
 | `make handoff`, `make revb-handoff`, `make revb-eco1-handoff`, `make reva1100-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
