@@ -123,6 +123,23 @@ utilization, routed                 47.7%        51.3%        51.3%        47.8%
 mutants, all / control              27/30, 19/20 27/30, 19/20 27/30, 19/20 27/30, 19/20
 ==================================  ===========  ===========  ===========  ===========
 
+Hand-off views
+--------------
+
+After the release, the views of each level were written from its release
+database and checked against it, with the final folder given so that the
+ECO stage did not run again (for example ``make handoff
+REVA_FINAL=build/reva/results/asap7/xtc/eco``). Every check passed::
+
+    check: PASS every view in build/handoff/reva matches its layout
+    check: PASS every view in build/handoff/revb matches its layout
+    check: PASS every view in build/handoff/revb_eco1 matches its layout
+    check: PASS every view in build/handoff/reva_1100 matches its layout
+
+The largest gap of an arc against the layout's timing, over both modes and
+the three corners, is 0.70 ps (revision A), 0.71 ps (revision B and ECO 1)
+and 0.80 ps (the grade), against the 5 ps of check_views.py.
+
 The figures of every level equal run repair_1's. Pictures:
 ``runs/pictures/release_1_3_reva.png``, ``release_1_3_revb.png`` and
 ``release_1_3_reva_1100.png`` (M2 to M7 and the macro outlines of each

@@ -97,8 +97,12 @@ time_all() {
 
 # Time the base as sign-off does
 echo "eco: timing the base at FF, SS and TT in func and shift"
-repairs=$(time_all "$base/6_final.odb" "$base/6_final.spef" "$results/timing_before" | tee /dev/stderr \
-    | sed -n 's/^eco: repair //p')
+# Keep the summary in a variable and print it, since tee to /dev/stderr
+# would reopen and truncate a caller's log file.
+summary=$(time_all "$base/6_final.odb" "$base/6_final.spef" "$results/timing_before") \
+    || { printf '%s\n' "$summary"; exit 1; }
+printf '%s\n' "$summary"
+repairs=$(printf '%s\n' "$summary" | sed -n 's/^eco: repair //p')
 if [ -n "$edit" ]; then
     echo "eco: functional change by $edit, repairs left to a later stage"
     repairs=none
@@ -170,8 +174,10 @@ done
 
 # Time the result as sign-off does
 echo "eco: timing the result at FF, SS and TT in func and shift"
-left=$(time_all "$results/6_final.odb" "$results/6_final.spef" "$results/timing_after" | tee /dev/stderr \
-    | sed -n 's/^eco: repair //p')
+summary=$(time_all "$results/6_final.odb" "$results/6_final.spef" "$results/timing_after") \
+    || { printf '%s\n' "$summary"; exit 1; }
+printf '%s\n' "$summary"
+left=$(printf '%s\n' "$summary" | sed -n 's/^eco: repair //p')
 python3 "$root/scripts/eco_summary.py" --before "$results/timing_before" "$results/timing_after"
 if [ "$left" != "none" ]; then
     if [ -n "$edit" ]; then

@@ -128,7 +128,7 @@ below are from release 1.3, which repeated run repair_1's.
 | Power over the load window (sign-off) | recorded | 70.3 mW, 55.7 mW of it in the macros |
 | Macro power (check_macro_power.py) | 18 macros | pass |
 | Scan shift, eight chains; minimum resets on the final netlist | pass | pass, pass |
-| Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | not written for release 1.3; within 0.70 ps on run reva_1100_2's database |
+| Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | pass, within 0.80 ps (release 1.3's database) |
 
 ## Known weaknesses
 
@@ -180,12 +180,14 @@ below are from release 1.3, which repeated run repair_1's.
 - The scan stitcher keeps a synchronizer's first stage off a chain's end by
   its name (stage1). Sign-off's crossings check is what would find a first
   stage named otherwise.
-- `scripts/eco.sh` copies its timing summary to the terminal with
-  `tee /dev/stderr`, which truncates the caller's log when stderr is a
-  file, as in `make signoff`: each level's log in `build/logs` loses what
-  was written before the stage's timing runs, and later lines land behind
-  a stretch of zero bytes (read it with `grep -a` or `strings`). The
-  results and the verdicts at the end of the log are not affected.
+- Release 1.3 ran `scripts/eco.sh` as it stood up to commit c94a9be,
+  which copied its timing summary to the terminal with `tee /dev/stderr`.
+  That truncated the caller's log, so the release's level logs in
+  `build/logs` lost what was written before the stage's timing and hold
+  stretches of zero bytes (read them with `strings`). The script now
+  prints the summary from a variable; a `make eco` of revision A with its
+  output sent to a file kept every line. Results and verdicts were not
+  affected.
 - `duplicates --change` lists three repeated blocks added for the grade:
   its make targets, shaped like revision B's; the slow-corner Liberty
   reading of `scripts/worst_paths.tcl`, the same as `scripts/check_clock.tcl`;
@@ -206,8 +208,10 @@ below are from release 1.3, which repeated run repair_1's.
 - An access whose setup phase falls on the first pclk edge after presetn
   rises takes one more wait state, because of the APB reset synchronizer.
   The interface specification states it.
-- The hand-off views were not written again for release 1.3, so the
-  figures of the integration notes that come from them name earlier runs.
+- The hand-off views of release 1.3 were written and checked after the
+  release (every arc within 0.70 ps of the layout for revision A, 0.71 ps
+  for revision B and ECO 1, 0.80 ps for the grade), but the figures of the
+  integration notes that come from views still name earlier runs.
 
 ## Tools
 
