@@ -11,20 +11,18 @@ product bin.
 
 ![Revision A routed, M2 to M7 (release 1.3)](runs/pictures/release_1_3_reva.png)
 
-**Status: all four levels are signed off.** The RTL is that of commit
-cf3d860, and every level was laid out from it in run repair_1
-(runs/repair_1.rst). Release 1.3 signed off that run's databases with
-`make signoff-reva`, `make signoff-revb SIGNOFF_ECO1=1` and `make
-signoff-reva-1100`, each with `SIGNOFF_FLAGS=--release`, which ran the
-post-route ECO stage, ECO 1, every own check and the whole sign-off run
-again (record runs/release_1_3.rst). Sign-off gave SIGNOFF PASS with
---release for xtc_reva, xtc_revb, xtc_revb_eco1 (revision B with ECO 1,
-the tile sequence number and restart flag on the peak stream, made by
-script on revision B's database) and xtc_reva_1100 (revision A at
-1.1 GHz), and every own check passed on each. Release 1.3 was not one
-`make signoff` from a clean checkout (see Known weaknesses).
-`signoff/pending` lists nothing, and ECO 1's RTL change is the patch in
-`eco/`.
+**Status: not signed off.** The requirements sign the design off when one
+`make signoff` from a clean checkout gives SIGNOFF PASS at every level and
+every own check passes. No such run has yet been made of the RTL of commit
+cf3d860 and the present flow. Its levels were laid out in run repair_1
+(runs/repair_1.rst), partly in a build folder that was not empty and with
+the 1.1 GHz grade built a second time from placement, and release 1.3
+(runs/release_1_3.rst) ran `make signoff-reva`, `make signoff-revb
+SIGNOFF_ECO1=1` and `make signoff-reva-1100` with `SIGNOFF_FLAGS=--release`
+on those databases: SIGNOFF PASS at xtc_reva, xtc_revb, xtc_revb_eco1 and
+xtc_reva_1100, with every own check passing. The flow has changed since
+(the post-route ECO stage's log output). `signoff/pending` lists nothing,
+and ECO 1's RTL change is the patch in `eco/`.
 
 ## Targets and results
 
