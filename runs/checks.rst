@@ -77,6 +77,9 @@ scripts/check_views.py         the same views with the TT func rise        ``ris
 scripts/check_views.py         the same views against an FF shift          ``has a combinational rise arc from
                                reference without its combinational lines   presetn to apb_pready that the layout
                                                                            does not time``, six lines, exit 1
+scripts/doc_figures.py         release 1.4's build folder with the figure  ``FAIL .../signoff/xtc_revb/report.json
+                               clock_arrival_pclk_func_TT_ns taken out of  has no figure
+                               revision B's report                         clock_arrival_pclk_func_TT_ns``, exit 1
 flow/scripts/eco.tcl           run reva_eco_1, whose router changed the    ``eco: 6 nets changed, 1 freed for pin
                                wires of 172 clock nets it was not given    access, 178 rerouted, at most 17 allowed``,
                                                                            FLW-0963, ``make eco`` exit 2
