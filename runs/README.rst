@@ -61,6 +61,10 @@ repair_1       A11  ECO           +14.7 (so)  0.0       +12.7 (so) 0         0, 
 release_1_3    A    GDS           +29.3 (so)  0.0       +10.3 (so) 0         0                            47.7%
 release_1_3    B    GDS           +35.6 (so)  0.0       +7.4 (so)  0         0                            51.3%
 release_1_3    A11  ECO           +14.7 (so)  0.0       +12.7 (so) 0         0, 2 slew repairs, 8 nets    47.8%
+release_1_4    A    GDS           +29.3 (so)  0.0       +10.3 (so) 0         0                            47.7%
+release_1_4    B    GDS           +35.6 (so)  0.0       +7.4 (so)  0         0                            51.3%
+release_1_4    B    ECO 1 GDS     +35.6 (so)  0.0       +3.1 (so)  --        0 after 4 attempts           --
+release_1_4    A11  ECO           +14.7 (so)  0.0       +12.7 (so) 0         0, 2 slew repairs, 8 nets    47.8%
 =============  ===  ============  ==========  ========  =========  ========  ===========================  =============
 
 Records
@@ -131,4 +135,7 @@ Records
   grade's slew repair in the ECO stage.
 - release_1_3.rst: the sign-off of the four levels of run repair_1 with
   --release, with every level's verdict lines and figures.
+- release_1_4.rst: the clean-checkout ``make signoff`` of release 1.4,
+  which signs off the four levels of the mended RTL, their hand-off views
+  and the layout figures of the documents.
 - checks.rst: each check of the project's own and the bad input it failed on.
