@@ -57,11 +57,11 @@ write_timing_model builds an output table from the cell that drives the
 pin. It takes the arrival at the pin and adds the change in that cell's
 own delay as its load grows, and gives that cell's own output slew as the
 transition. The port net counts only as a lumped capacitance, which the
-model puts on the output pin (5.11 fF on apb_pslverr of run reva_route_7),
-and the net's resistance is left out. A timer adds the pin's capacitance
-to the load, so the raw SS func table of apb_pslverr gives 257.1 ps at
-10 fF where the layout times 263.2 ps, and a rise transition of 91.4 ps
-where the pin sees 125.1 ps. The tables do not change with the SDC's
+model puts on the output pin (4.97 fF on apb_pslverr of revision A in
+release 1.4), and the net's resistance is left out. A timer adds the pin's
+capacitance to the load, so the raw SS func table of apb_pslverr gives a
+rise of 264.3 ps at 10 fF where the layout times 270.6 ps, and a rise
+transition of 90.6 ps where the pin sees 124.4 ps. The tables do not change with the SDC's
 output load.
 
 Every clock-to-output and combinational table is therefore replaced in the
@@ -82,14 +82,15 @@ Note the following when you time the block at the SoC:
 - Read an output table at the load beyond the pin, which is the SoC's net
   and its receivers.
 - A clock-to-output arc is the latest path at its corner. An output can
-  change earlier (by up to 172 ps at SS and 108 ps at FF in mode func in
-  run reva_route_7), so hold at the receiving registers needs flat timing
-  or that margin.
+  change earlier, by up to 197 ps at SS and 110 ps at FF in mode func
+  (revision B in release 1.4, the most of the four levels), so hold at the
+  receiving registers needs flat timing or that margin.
 - The resets have setup arcs only, because the SDC takes no hold check on
   them. write_timing_model gives every max check as a setup arc, and a
   reset's setup arc is the worst of its recovery checks at the synchronizer
   flops and, in mode shift, the setup checks of the registers behind the
-  bypass (for rst_core_n at SS, 473.1 ps at the root clock gate).
+  bypass (for rst_core_n at SS, 503.4 ps at the enable of the root clock
+  gate, revision A in release 1.4).
 - The SDC is in ps and fF. Its port budgets name leaf pins of xtc.v as
   reference pins, and it has no set_driving_cell.
 
@@ -122,16 +123,22 @@ xtc.spef      header, and every driver with a load annotated
 xtc.gds       top cell xtc, within the die
 ============  =================================================================
 
-On the views of run reva_route_7 the check passes, with every arc within
-0.79 ps of the layout's timing (922 comparisons in each func model and 61
-in each shift model). On those of run revb_route_2 it passes within 0.96 ps,
-and on the views of revision B with ECO 1 (run revb_eco1_3, ``make
-revb-eco1-handoff``, 12 minutes) within 0.68 ps (922 comparisons in each
-func model and 105 in each shift model).
-``make handoff`` takes about 18 minutes, most of it in the six model
-sessions, which time the outputs at seven loads each. ``make
+The check passes on the views of every level of release 1.4:
+
+=======================  ===================  =============================
+Level                    Largest arc gap      Comparisons per model
+                                              (func, shift)
+=======================  ===================  =============================
+revision A               0.70 ps              922, 61
+revision B               0.71 ps              922, 61
+revision B with ECO 1    0.71 ps              922, 101
+1.1 GHz grade            0.80 ps              922, 61
+=======================  ===================  =============================
+
+``make handoff`` takes about 13 minutes, most of it in the six
+model sessions, which time the outputs at seven loads each. ``make
 check-handoff`` and ``make revb-check-handoff`` repeat the check alone on
-views that are already written (about 6 minutes).
+views that are already written.
 
 Outline
 -------
@@ -178,9 +185,9 @@ each side. Every north pin lies within the west 85% of the width.
 Revision B keeps every west and north pin exactly where revision A has it,
 so one SoC route serves both. Its east pins keep their heights and their
 order on the narrower edge. ``scripts/check_pins.tcl`` compares the two
-revisions, and on the routed databases of runs reva_route_6 and
-revb_route_1 it found 170 of 170 west and north pins in place and no east
-pin moved along the edge.
+revisions. On revision B's routed database of release 1.4, against
+revision A's floorplan, it found 170 of 170 west and north pins in place
+and none of the 66 east pins moved along the edge.
 
 The side, layer and position of every pin are listed in Illkirch-XTC
 revision A pins and Illkirch-XTC revision B pins. Both tables are written by
@@ -189,7 +196,7 @@ hand. After a new routed run, write them again with the run's name, for
 example::
 
     PINS_DB=build/reva/results/asap7/xtc/base/6_final.odb PINS_REVISION=A \
-        PINS_RUN=reva_route_7 PINS_OUT=doc/pins_reva.rst \
+        PINS_RUN=release_1_4 PINS_OUT=doc/pins_reva.rst \
         openroad -exit -no_init -threads 1 scripts/pin_table.tcl
 
 The script stops without writing anything when a pin has more than one
@@ -213,10 +220,10 @@ the bump's centre row and 7 um either side (written by
 The static drop of each rail must stay within 3% of the supply. The grid
 is sized for each bank at 2.5 mW and each 128x64 macro at 1.5 mW, and over
 the load window each macro draws 2.82 to 2.84 mW from its Liberty clock
-energy alone (``scripts/check_macro_power.py``, run reva_route_8), which
-covers that assumption. The drop measured by sign-off is the block's own,
-from the bump points down, and was 1.80% on VDD and 1.92% on VSS in run
-reva_route_8. The drop in the bumps and in the SoC's grid comes on top of
+energy alone (``scripts/check_macro_power.py``, revision A in release 1.4),
+which covers that assumption. The drop measured by sign-off is the block's
+own, from the bump points down. In release 1.4 it was 1.40% on VDD and
+1.46% on VSS in revision A, and 2.26% and 1.98% in revision B. The drop in the bumps and in the SoC's grid comes on top of
 it and is the SoC's share of the limit.
 
 Clocks
@@ -239,15 +246,18 @@ insertion in their arcs.
 
 =========  ======  ==================  ==================
 Clock      Corner  Mean / spread (ps)  Mean / spread (ps)
-                   reva_route_6        revb_route_1
+                   revision A          revision B
 =========  ======  ==================  ==================
-clk_core   SS      217.8 / 24.6        220.9 / 17.6
-clk_core   TT      169.9 / 21.0        172.9 / 16.2
-clk_core   FF      145.4 / 20.8        148.3 / 15.8
-pclk       SS      179.0 / 9.7         178.1 / 7.8
-pclk       TT      130.7 / 7.5         129.7 / 6.9
-pclk       FF      105.5 / 7.2         104.5 / 6.5
+clk_core   SS      219.2 / 29.6        222.4 / 35.5
+clk_core   TT      171.5 / 28.2        174.9 / 28.3
+clk_core   FF      147.0 / 28.4        150.8 / 24.2
+pclk       SS      176.6 / 7.7         203.1 / 8.3
+pclk       TT      129.3 / 6.9         147.5 / 9.2
+pclk       FF      104.5 / 6.7         119.6 / 9.5
 =========  ======  ==================  ==================
+
+The figures are sign-off's on the databases of release 1.4. Revision B with
+ECO 1 keeps revision B's clock tree.
 
 The insertion delay of the whole clk_core tree, to its latest and its
 earliest sink, is given with its budget in the specification (Clock tree).
@@ -317,30 +327,27 @@ revision A, except the following:
 - Its hand-off views are written by ``make reva1100-handoff`` into
   ``build/handoff/reva_1100`` from its own constraints and checked against
   its layout by the same check as the revisions'
-  (``make reva1100-check-handoff``). On the ECO stage's database of run
-  reva_1100_2 the check passed: 922 arcs in func and 61 in shift at each
-  corner, every one within 0.70 ps of the layout's timing, and the abstract,
-  netlist, SPEF, constraints (clk_core at 909 ps in func) and GDS matching
-  the layout.
+  (``make reva1100-check-handoff``). On the database of release 1.4 (after
+  its post-route ECO stage) the check passed, with clk_core at 909 ps in
+  the func constraints (see Hand-off views for the arcs).
 
-Mean clock arrival as sign-off measures it on the database of run
-reva_1100_2 (after its post-route ECO stage):
+Mean clock arrival and the largest distance of a port register from it,
+as sign-off measures them on the database of release 1.4:
 
-=========  ======  ===============
-Clock      Corner  Mean (ps)
-=========  ======  ===============
-clk_core   SS      219.2
-clk_core   TT      171.4
-clk_core   FF      147.0
-pclk       SS      178.1
-pclk       TT      130.1
-pclk       FF      105.0
-=========  ======  ===============
+=========  ======  ==================
+Clock      Corner  Mean / spread (ps)
+=========  ======  ==================
+clk_core   SS      229.6 / 27.0
+clk_core   TT      179.3 / 23.2
+clk_core   FF      153.4 / 21.2
+pclk       SS      175.9 / 10.1
+pclk       TT      128.9 / 9.0
+pclk       FF      104.2 / 8.5
+=========  ======  ==================
 
-The largest distance of a port register of clk_core from the mean is
-29.0 ps at SS, against sign-off's limit of 5% of the period (45.5 ps).
-Sign-off reads 70.4 mW over the load window at 1.1 GHz (revision A: 64.0 mW
-at 1.0 GHz), 55.7 mW of it in the macros.
+Sign-off's limit on the clk_core spread is 5% of the period (45.5 ps).
+It reads 70.3 mW over the load window at 1.1 GHz (revision A: 64.1 mW at
+1.0 GHz), 55.7 mW of it in the macros.
 
 Port budgets
 ------------
@@ -393,7 +400,7 @@ lengths below were traced from the routed databases by the scan flush test
 
 =====  ========  ============  ============  ============  ===========
 Chain  Clock     Flops         Flops         Flops         Output
-                 reva_route_6  revb_route_1  revb_eco1_2
+                 revision A    revision B    with ECO 1
 =====  ========  ============  ============  ============  ===========
 0      clk_core  839           839           839           inverted
 1      clk_core  839           839           839           inverted
@@ -401,9 +408,11 @@ Chain  Clock     Flops         Flops         Flops         Output
 3      clk_core  839           839           840           inverted, true with ECO 1
 4      clk_core  839           839           839           inverted
 5      clk_core  839           839           839           inverted
-6      clk_core  834           834           844           true
-7      pclk      85            85            85            inverted
+6      clk_core  836           836           846           true
+7      pclk      88            88            88            true
 =====  ========  ============  ============  ============  ===========
+
+The lengths are those of release 1.4.
 
 ECO 1 adds one flop to chain 3 (the tile start, beside the ingress
 registers) and ten to chain 6 (the count and the restart flag, beside the

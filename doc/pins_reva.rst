@@ -2,7 +2,7 @@ Illkirch-XTC revision A pins
 ============================
 
 This table is written by scripts/pin_table.tcl from the routed database
-of run reva_route_7 and is not edited by hand. The die is 257.472 x 162.540 um
+of run release_1_4 and is not edited by hand. The die is 257.472 x 162.540 um
 with its origin at the south-west corner. Each pin is one rectangle on
 the die edge, and its position is the centre of that rectangle in um.
 

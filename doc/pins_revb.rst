@@ -2,7 +2,7 @@ Illkirch-XTC revision B pins
 ============================
 
 This table is written by scripts/pin_table.tcl from the routed database
-of run revb_route_2 and is not edited by hand. The die is 239.436 x 162.540 um
+of run release_1_4 and is not edited by hand. The die is 239.436 x 162.540 um
 with its origin at the south-west corner. Each pin is one rectangle on
 the die edge, and its position is the centre of that rectangle in um.
 

@@ -179,13 +179,14 @@ within one point of 45%.
 =================================  ======================  ======================
 Utilization as built               Revision A              Revision B
 =================================  ======================  ======================
-global placement                   44.9% (reva_place_3)    49% (revb_place_2)
-routed, with tree, repair, taps    47.6% (reva_route_6)    51.3% (revb_route_1)
+placed, with scan and taps         45.6%                   49.0%
+routed, with tree, repair, taps    47.7%                   51.3%
 limit                              45% at the start        55% at most
 =================================  ======================  ======================
 
-The routed figures are the flow's design area (19,077 um2 in A and
-19,090 um2 in B) over the core.
+The figures are those of release 1.4, the flow's design area over the
+core: 18,248 and 18,246 um2 after placement, and 19,091 and 19,088 um2
+routed.
 
 The banks stand in two rows of eight, one along the north edge and one along
 the south edge. In each row the banks form facing pairs (MY beside R0), with
@@ -231,8 +232,7 @@ the banks, which have no pins, and leave 4.50 um of rows between the
 keep-outs. The stores stay at 45% and 75% of the narrower core. West and
 north pins keep the positions of revision A, which
 ``scripts/check_pins.tcl`` compares. The macro positions and channel widths
-above are those of the routed databases of runs reva_route_7 and
-revb_route_2.
+above are those of the routed databases of release 1.4.
 
 Power grid
 ----------
@@ -289,13 +289,14 @@ M8 strap above y = 141 um, and the bump current ran up to 20 um along a
 1.6 um M9 strap before it met M8. M8 and M9 could be widened only to
 2 um, so their pitch was cut instead, and M7 was halved to feed M6 every
 10.8 um. The M7 straps take 5% of its tracks, and M7 carries few signals (0.2% of
-its resources at global route in run reva_route_8).
+its resources at global route in revision A of release 1.4).
 
-Measured on the routed database, the drop is 1.80% on VDD and 1.92% on
-VSS (12.6 and 13.5 mV, run reva_route_8), against 3%. The estimate above
-gives about 5 mV for the mesh, and the rest is local. The worst cells are
-clock drivers at the edge of a bank channel, next to the halo, where the
-nearest M5 strap of their rail is up to 7 um away along the rails.
+Measured on revision A's routed database of release 1.4, the drop is
+1.40% on VDD and 1.46% on VSS (9.8 and 10.2 mV), against 3%, and on
+revision B's 2.26% and 1.98%. The estimate above gives about 5 mV for the
+mesh, and the rest is local. Revision A's worst VDD cell is a leaf clock
+driver beside a south bank (131.9, 8.9 um), and its worst VSS cell a lane
+register (64.2, 44.3 um).
 
 Clock tree
 ----------
@@ -333,16 +334,16 @@ parasitics, over every register and macro clock pin of clk_core. Only the
 first segment and the totals are measured.
 
 ==================================  ========  ============  ============
-Figure                              Budget    reva_route_6  revb_route_1
+Figure                              Budget    Revision A    Revision B
 ==================================  ========  ============  ============
-clock pin to root gate              40 ps     10.8 ps       10.9 ps
-insertion delay, latest sink        350 ps    261.0 ps      270.2 ps
-insertion delay, earliest sink      ..        209.3 ps      216.2 ps
-skew                                80 ps     51.7 ps       54.0 ps
+clock pin to root gate              40 ps     10.8 ps       10.7 ps
+insertion delay, latest sink        350 ps    273.5 ps      279.3 ps
+insertion delay, earliest sink      ..        207.7 ps      214.5 ps
+skew                                80 ps     65.8 ps       64.9 ps
 ==================================  ========  ============  ============
 
-The insertion delay therefore keeps 89.0 ps of its budget in revision A and
-79.8 ps in revision B. The arrival at the port registers, which the port
+The figures are those of release 1.4. The insertion delay therefore keeps
+76.5 ps of its budget in revision A and 70.7 ps in revision B. The arrival at the port registers, which the port
 budgets count from, is given in the integration notes (Clocks).
 
 Budgets
@@ -365,8 +366,8 @@ idle power         gated roots, SRAM enables low when idle        15% of full lo
 =================  =============================================  ======================
 
 test=workload, with four aggressors for every victim and pk_ready held
-high, measures a tile_cycles of 32,960 (bench figure of runs reva_route_6
-and revb_route_1). The word slots take 32,768 of them, so turn-around, peak
+high, measures a tile_cycles of 32,960 (bench figure of sign-off at every
+level of release 1.4). The word slots take 32,768 of them, so turn-around, peak
 output and stalls took 192 cycles, and the tile keeps 976 cycles of its
 budget and 5,040 cycles under the limit.
 

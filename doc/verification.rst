@@ -142,7 +142,7 @@ lock,design,bench``. The whole sign-off run of xtc_revb_eco1 in ``make
 signoff`` adds coverage, mutants and the gate-level runs on the patched
 RTL and on the ECO's final netlist.
 
-On the ECO's database of release 1.3, the whole sign-off run of
+On the ECO's database of release 1.4, the whole sign-off run of
 xtc_revb_eco1 gave SIGNOFF PASS, among them bench (16 of 16 items),
 coverage (610 of 610 lines, 356 of 357 branches), gatesim on the patched
 synthesis and the ECO's netlist, and mutants: 27 of 30 caught in all
@@ -278,7 +278,7 @@ Results
 -------
 
 =================================  ============================  ============================
-Check                              release_1_3, revision A       release_1_3, revision B
+Check                              release_1_4, revision A       release_1_4, revision B
 =================================  ============================  ============================
 bench, 11 runs                     pass                          pass
 line coverage                      100% (597 of 597)             100% (597 of 597)
@@ -295,14 +295,14 @@ four-state and idle-gate checks    pass (RTL, run once)          same RTL
 Both revisions run the same RTL and bench, so the bench, coverage and
 mutant figures are the same, and both runs draw the same mutants. The
 netlist checks (gate level, equivalence, scan and the minimum resets) are
-each revision's own. All figures are from release 1.3
-(runs/release_1_3.rst), on the mended RTL of commit cf3d860.
+each revision's own. All figures are from release 1.4
+(runs/release_1_4.rst), on the RTL of commit cf3d860.
 
 Survivors and known weaknesses
 ------------------------------
 
-The four surviving mutants of release 1.3 are listed below. They are the
-four of releases 1.0.1 to 1.2; the mended RTL moved the third from number
+The four surviving mutants of release 1.4 are listed below. They are the
+four of releases 1.0.1 to 1.3; the mended RTL moved the third from number
 11 to number 12 of the draw. In the control draw, mutants 101 and 111 were
 set aside by sign-off's rules for RAM pins and scan mode, and redrawn. Each
 survivor was traced through the RTL in the survivor analysis of the
@@ -382,7 +382,7 @@ it, and they stand as survivors.
 Not run yet
 -----------
 
-Every check of the results table ran in release 1.3. The model, unit
+Every check of the results table ran in release 1.4. The model, unit
 and vector checks run in CI only. ``tests/idle/run_idle_gates.sh`` runs on
 the RTL only, so no netlist is checked for closed clock gates
 while idle. Sign-off's gatesim runs the eleven bench runs on the netlists

@@ -9,25 +9,21 @@ outlines from the same RTL: revision A and the 7% narrower revision B.
 Revision A is also laid out at 1.1 GHz, the speed grade of the SoC's upper
 product bin.
 
-![Revision A routed, M2 to M7 (release 1.3)](runs/pictures/release_1_3_reva.png)
+![Revision A routed, M2 to M7 (release 1.4)](runs/pictures/release_1_4_reva.png)
 
-**Status: not signed off.** The requirements sign the design off when one
-`make signoff` from a clean checkout gives SIGNOFF PASS at every level and
-every own check passes. No such run has yet been made of the RTL of commit
-cf3d860 and the present flow. Its levels were laid out in run repair_1
-(runs/repair_1.rst), partly in a build folder that was not empty and with
-the 1.1 GHz grade built a second time from placement, and release 1.3
-(runs/release_1_3.rst) ran `make signoff-reva`, `make signoff-revb
-SIGNOFF_ECO1=1` and `make signoff-reva-1100` with `SIGNOFF_FLAGS=--release`
-on those databases: SIGNOFF PASS at xtc_reva, xtc_revb, xtc_revb_eco1 and
-xtc_reva_1100, with every own check passing. The flow has changed since
-(the post-route ECO stage's log output). `signoff/pending` lists nothing,
-and ECO 1's RTL change is the patch in `eco/`.
+**Status: signed off.** Release 1.4 (runs/release_1_4.rst) is one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 128de3d
+with an empty build folder. It built every level from the RTL of commit
+cf3d860 to GDS, ran the post-route ECO stage and ECO 1, and gave SIGNOFF
+PASS at xtc_reva, xtc_revb, xtc_revb_eco1 (revision B with ECO 1, the
+tile sequence number and restart flag on the peak stream, made by script
+on revision B's database) and xtc_reva_1100 (revision A at 1.1 GHz), with
+every own check passing. `signoff/pending` lists nothing, and ECO 1's RTL
+change is the patch in `eco/`.
 
 ## Targets and results
 
-Figures are from release 1.3 (runs/release_1_3.rst), which repeated run
-repair_1's figures. Sign-off times both modes at the slow, typical and fast
+Figures are from release 1.4. Sign-off times both modes at the slow, typical and fast
 corners with extracted parasitics and 5% OCV.
 
 | Target | Limit | Revision A | Revision B |
@@ -60,11 +56,10 @@ ECO 1 fills SEQ (pk_data[31:23]) and RESTART (pk_data[55]) of every peak
 beat in revision B (interface specification, Tile sequence). It keeps
 revision B's targets (the locked limits of xtc_revb_eco1 equal
 xtc_revb's) and adds goals of its own on what it changes. Its patch
-(`eco/tile_sequence.patch`) was made again over the mended sources, and
-`eco/tile_sequence.tcl` edited revision B's new database unchanged. The
-figures are from release 1.3, which repeated run repair_1's (sign-off, the
-ECO stage's timing sessions, one corner and mode each as sign-off times,
-and the own scripts).
+(`eco/tile_sequence.patch`) applies over the RTL of commit cf3d860, and
+`eco/tile_sequence.tcl` edits revision B's database. The figures are
+from release 1.4 (sign-off, the ECO stage's timing sessions, one corner
+and mode each as sign-off times, and the own scripts).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -99,10 +94,9 @@ from revision A's only in the clk_core period and the three bounds of one
 period (specification, Revision A, 1.1 GHz speed grade), and its flow
 (`flow/reva_1100/config.mk`) reads revision A's and adds two settings:
 setup repair to a 20 ps margin from the clock tree on, and a post-route
-ECO stage that repairs setup by Vt swaps alone (runs/reva_1100_1.rst,
-reva_1100_2.rst). On the mended RTL the routed database met timing, and
-the ECO stage repaired two slew misses (runs/repair_1.rst). The figures
-below are from release 1.3, which repeated run repair_1's.
+ECO stage that repairs setup by Vt swaps alone. In release 1.4 the
+routed database met timing, and the ECO stage repaired two slew misses.
+The figures below are from release 1.4.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -126,15 +120,13 @@ below are from release 1.3, which repeated run repair_1's.
 | Power over the load window (sign-off) | recorded | 70.3 mW, 55.7 mW of it in the macros |
 | Macro power (check_macro_power.py) | 18 macros | pass |
 | Scan shift, eight chains; minimum resets on the final netlist | pass | pass, pass |
-| Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | pass, within 0.80 ps (release 1.3's database) |
+| Hand-off views (make reva1100-handoff) | every arc within 5 ps of the layout (check_views.py) | pass, within 0.80 ps |
 
 ## Known weaknesses
 
-- Release 1.3 was not one `make signoff` from a clean checkout, as
-  releases 1.0.1 to 1.2 were. Run repair_1 built every level in the work
-  checkout, and release 1.3 ran each level's sign-off target on those
-  databases. A clean build of the flows is exercised only up to placement,
-  by CI.
+- CI builds a clean clone only up to placement. The flow from there to
+  GDS, the ECO stages and the whole sign-off runs are exercised by `make
+  signoff` alone, about two hours on this machine.
 - ECO 1 leaves in the layout the 40 queue flip-flops that carried the
   zeros of SEQ and RESTART, now unread (equivalence passes, since they
   reach no output). Removing them would move no cell, but it would take 40
@@ -147,24 +139,24 @@ below are from release 1.3, which repeated run repair_1's.
 - The post-route ECO stage routes changed nets around held wiring that the
   router holds to fewer rules than its own, so the spliced result is
   checked again and each attempt frees the held nets in a fault. On
-  release 1.3's database ECO 1 took four attempts of about five minutes
+  release 1.4's database ECO 1 took four attempts of about five minutes
   and freed 13 nets. `eco/free_nets.txt` names the 16 nets freed on
   release 1.2's database, which `eco/run.sh` freed up front up to commit
   f4a724c (release 1.2). It stays in the tree and is not read.
 - The goal on rerouted nets (100) is the count of the run on release 1.2's
   database, written into the configuration by hand. ECO 1 rerouted 96 in
-  release 1.3.
+  release 1.4.
 - The ECO stage has routed three real repairs: the scan_mode slew miss of
   run reva_route_6 (run reva_eco_2, 20 nets), the grade's setup miss in
   release 1.2 (three Vt swaps, seven nets, three attempts), and the grade's
-  two slew misses in release 1.3 (three cells added and one resized, eight
-  nets, one attempt). Hold repair has not been exercised, and the repair
+  two slew misses in releases 1.3 and 1.4 (three cells added and one
+  resized, eight nets, one attempt). Hold repair has not been exercised, and the repair
   session times mode func alone, so a miss in shift mode only would be
   reported and not repaired.
 - Hold at FF is thin on revision B with ECO 1 (+3.1 ps) and on revision B
   (+7.4 ps). The grade's setup at SS is +14.7 ps, and its routed database
   had two slew misses (324.8 and 321.3 ps against 320 ps) that the ECO
-  stage repaired. Its Vt-swap setup repair was not needed in release 1.3.
+  stage repaired. Its Vt-swap setup repair was not needed in release 1.4.
 - After a core reset the core side takes no request until a second
   four-phase exchange with the APB side (reset_seen, reset_taken) is done.
   Its outcome for a reset that cuts an access is tested by sweeps of a
@@ -178,23 +170,18 @@ below are from release 1.3, which repeated run repair_1's.
 - The scan stitcher keeps a synchronizer's first stage off a chain's end by
   its name (stage1). Sign-off's crossings check is what would find a first
   stage named otherwise.
-- Release 1.3 ran `scripts/eco.sh` as it stood up to commit c94a9be,
-  which copied its timing summary to the terminal with `tee /dev/stderr`.
-  That truncated the caller's log, so the release's level logs in
-  `build/logs` lost what was written before the stage's timing and hold
-  stretches of zero bytes (read them with `strings`). The script now
-  prints the summary from a variable; a `make eco` of revision A with its
-  output sent to a file kept every line. Results and verdicts were not
-  affected.
 - `duplicates --change` lists three repeated blocks added for the grade:
   its make targets, shaped like revision B's; the slow-corner Liberty
   reading of `scripts/worst_paths.tcl`, the same as `scripts/check_clock.tcl`;
   and the exact east-pin loop of `scripts/check_pins.tcl`, shaped like its
-  fixed-pin loop. They were left, since releases 1.2 and 1.3 ran these
+  fixed-pin loop. They were left, since releases 1.2 to 1.4 ran these
   scripts. Against release 1.2 it also lists the reset pulse and the
   judging of a completion, repeated in eight places by the new sweeps of
   the unit test (`tests/unit/apb_regs_tb.sv`), where the existing
   `reset_core` task could serve; they were left as run.
+  `scripts/raw_model.tcl` repeats the Liberty reading and mode setup of
+  `scripts/write_views.tcl` and the opening of `scripts/check_views.tcl`,
+  which were left as release 1.4 ran them.
 - Builds of the grade in different work folders give databases with
   different checksums from placement on, while every figure of the flow's
   logs is equal (the repairs after the tree and at global route to the
@@ -206,10 +193,15 @@ below are from release 1.3, which repeated run repair_1's.
 - An access whose setup phase falls on the first pclk edge after presetn
   rises takes one more wait state, because of the APB reset synchronizer.
   The interface specification states it.
-- The hand-off views of release 1.3 were written and checked after the
-  release (every arc within 0.70 ps of the layout for revision A, 0.71 ps
-  for revision B and ECO 1, 0.80 ps for the grade), but the figures of the
-  integration notes that come from views still name earlier runs.
+- After release 1.4, revision B's ECO folder in the release checkout was
+  emptied by a mistaken make command and rebuilt by `make revb-eco`, which
+  copied the base files through again (database, netlist, SPEF and SDC
+  byte-equal to those sign-off read, the GDS streamed again from the same
+  DEF). Sign-off was not run again on the rebuilt folder
+  (runs/release_1_4.rst).
+- `make signoff` does not write the hand-off views. Those of release 1.4
+  were written and checked by the hand-off targets in the same checkout
+  after the run, from its final databases.
 
 ## Tools
 
@@ -224,7 +216,8 @@ resets on each final netlist, the idle clock gates, the pin positions of
 revision B and of the grade against revision A, the grade's files against
 revision A's, and the agreement of the ECO stage's timing with sign-off's.
 `scripts/worst_paths.tcl` reports the worst paths by class for the run
-records; it judges nothing.
+records, and `scripts/doc_figures.py` the layout figures of the documents;
+they judge nothing.
 
 ## Use
 
@@ -235,21 +228,20 @@ records; it judges nothing.
 | `make reva1100-final`, `make reva1100-eco` | The 1.1 GHz grade to GDS in `build/reva_1100`, and its post-route ECO stage (setup repaired by Vt swaps alone) |
 | `make eco`, `make revb-eco` | The post-route ECO stage: times the routed database at every corner and mode as sign-off does, hands it on unchanged when nothing misses, and otherwise repairs it and routes only the changed nets around the held wiring, into the eco variant |
 | `make signoff` | Both revisions to GDS side by side, the ECO stage, every own check on the result (or on the routed database where the stage fails), the whole sign-off run of each with its idle-power run and the ECO timing comparison, and the reset and idle-gate simulations; ECO 1 and its level xtc_revb_eco1 with the same checks (and the RTL tests on the patched copy), beside revision B's checks; the 1.1 GHz grade and its level xtc_reva_1100 with revision A's checks and the pin check against revision A on every edge, beside both revisions; `SIGNOFF_FLAGS=--release` for a release |
-| `make signoff-reva`, `make signoff-revb` (`SIGNOFF_ECO1=1` for ECO 1 beside it), `make signoff-reva-1100` | One level of `make signoff`: its flow where not yet built, the ECO stage, its own checks and its whole sign-off run, as release 1.3 ran them |
+| `make signoff-reva`, `make signoff-revb` (`SIGNOFF_ECO1=1` for ECO 1 beside it), `make signoff-reva-1100` | One level of `make signoff`: its flow where not yet built, the ECO stage, its own checks and its whole sign-off run |
 | `make revb-eco1` | ECO 1 of revision B: applies `eco/tile_sequence.patch` to a copy in `build/eco1/src`, synthesizes it with the frozen settings, edits revision B's database from the ECO stage with `eco/tile_sequence.tcl` in the post-route ECO stage, and repairs the result there if it misses |
 | `make handoff`, `make revb-handoff`, `make revb-eco1-handoff`, `make reva1100-handoff` | The hand-off views in `build/handoff`, and their check against the layout |
 | `python3 model/make_cases.py` | Regenerates the test vectors in `tests/cases` from the reference model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. In run repair_1, building the four levels took about an
-hour to the routed databases (revisions A and B and the grade at 7 threads
-each, side by side), and each whole sign-off run 25 to 35 minutes beside
-the others. In release 1.2, `make signoff` took 3 hours 20 minutes with
-the four levels and ECO 1 after revision B's ECO stage; in release 1.0.1,
-with the two revisions alone, it took 136 minutes, of which detailed
-routing took 47 minutes and the whole sign-off run 36 to 37 minutes for
-each revision. Start a release run early in a session. `make handoff` takes about
-18 minutes a revision.
+committed files. In release 1.4, `make signoff` took 2 hours 24 minutes
+on this machine's 15 cores: about 50 minutes to the routed databases of
+revisions A and B and the grade at 7 threads each, side by side, then the
+ECO stages, ECO 1 after revision B's, and the whole sign-off runs beside
+each other. Start a release run early in a session. Each hand-off target
+takes 12 to 13 minutes, two side by side. `scripts/doc_figures.py --build
+build --raw` then prints every layout figure that the specification and
+the integration notes quote, with the file each came from.
 
 ## Documents
 
