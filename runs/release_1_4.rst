@@ -119,8 +119,17 @@ base database through, and its database, netlist, SPEF and SDC are
 byte-equal to the base files that sign-off read. Its GDS is a fresh stream
 of the same DEF. Revision B's views had been written and checked before
 the stop, and its picture was drawn from the new stream. ECO 1's database
-was not touched. Sign-off was not run again on revision B's restored
-folder.
+was not touched.
+
+The whole sign-off of revision B was then run again on the rebuilt folder,
+into a folder of its own so that the release's report stays::
+
+    signoff run signoff/xtc_revb.toml --release -D results=build/revb/results/asap7/xtc/eco -j 7 --out build/signoff/xtc_revb_restored
+    SIGNOFF PASS xtc_revb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 26 minutes, and every figure of its report equals the release
+run's except the RTL simulation's run time. The own checks of revision B
+were not run again on it.
 
 What was not checked
 --------------------

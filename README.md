@@ -197,8 +197,9 @@ The figures below are from release 1.4.
   emptied by a mistaken make command and rebuilt by `make revb-eco`, which
   copied the base files through again (database, netlist, SPEF and SDC
   byte-equal to those sign-off read, the GDS streamed again from the same
-  DEF). Sign-off was not run again on the rebuilt folder
-  (runs/release_1_4.rst).
+  DEF). A whole sign-off run with --release on the rebuilt folder gave
+  SIGNOFF PASS with every figure equal; the own checks were not run again
+  on it (runs/release_1_4.rst).
 - `make signoff` does not write the hand-off views. Those of release 1.4
   were written and checked by the hand-off targets in the same checkout
   after the run, from its final databases.
