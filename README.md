@@ -18,13 +18,15 @@ cf3d860 to GDS, ran the post-route ECO stage and ECO 1, and gave SIGNOFF
 PASS at xtc_reva, xtc_revb, xtc_revb_eco1 (revision B with ECO 1, the
 tile sequence number and restart flag on the peak stream, made by script
 on revision B's database) and xtc_reva_1100 (revision A at 1.1 GHz), with
-every own check passing. `signoff/pending` lists nothing, and ECO 1's RTL
-change is the patch in `eco/`.
+every own check passing. The commits after 128de3d change only documents,
+run records and `scripts/doc_figures.py`, which reads build folders.
+`signoff/pending` lists nothing, and ECO 1's RTL change is the patch in
+`eco/`.
 
 ## Targets and results
 
-Figures are from release 1.4. Sign-off times both modes at the slow, typical and fast
-corners with extracted parasitics and 5% OCV.
+Figures are from release 1.4. Sign-off times both modes at the slow,
+typical and fast corners with extracted parasitics and 5% OCV.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -150,9 +152,9 @@ The figures below are from release 1.4.
   run reva_route_6 (run reva_eco_2, 20 nets), the grade's setup miss in
   release 1.2 (three Vt swaps, seven nets, three attempts), and the grade's
   two slew misses in releases 1.3 and 1.4 (three cells added and one
-  resized, eight nets, one attempt). Hold repair has not been exercised, and the repair
-  session times mode func alone, so a miss in shift mode only would be
-  reported and not repaired.
+  resized, eight nets, one attempt). Hold repair has not been exercised,
+  and the repair session times mode func alone, so a miss in shift mode
+  only would be reported and not repaired.
 - Hold at FF is thin on revision B with ECO 1 (+3.1 ps) and on revision B
   (+7.4 ps). The grade's setup at SS is +14.7 ps, and its routed database
   had two slew misses (324.8 and 321.3 ps against 320 ps) that the ECO
