@@ -61,8 +61,8 @@ model puts on the output pin (4.97 fF on apb_pslverr of revision A in
 release 1.4), and the net's resistance is left out. A timer adds the pin's
 capacitance to the load, so the raw SS func table of apb_pslverr gives a
 rise of 264.3 ps at 10 fF where the layout times 270.6 ps, and a rise
-transition of 90.6 ps where the pin sees 124.4 ps. The tables do not change with the SDC's
-output load.
+transition of 90.6 ps where the pin sees 124.4 ps. The tables do not
+change with the SDC's output load.
 
 Every clock-to-output and combinational table is therefore replaced in the
 same session. For each load of the table's index (1.44 fF to 92.16 fF) the
@@ -135,8 +135,8 @@ revision B with ECO 1    0.71 ps              922, 101
 1.1 GHz grade            0.80 ps              922, 61
 =======================  ===================  =============================
 
-``make handoff`` takes about 13 minutes, most of it in the six
-model sessions, which time the outputs at seven loads each. ``make
+``make handoff`` takes about 13 minutes, most of it in the six model
+sessions, which time the outputs at seven loads each. ``make
 check-handoff`` and ``make revb-check-handoff`` repeat the check alone on
 views that are already written.
 
@@ -223,8 +223,9 @@ the load window each macro draws 2.82 to 2.84 mW from its Liberty clock
 energy alone (``scripts/check_macro_power.py``, revision A in release 1.4),
 which covers that assumption. The drop measured by sign-off is the block's
 own, from the bump points down. In release 1.4 it was 1.40% on VDD and
-1.46% on VSS in revision A, and 2.26% and 1.98% in revision B. The drop in the bumps and in the SoC's grid comes on top of
-it and is the SoC's share of the limit.
+1.46% on VSS in revision A, and 2.26% and 1.98% in revision B. The drop
+in the bumps and in the SoC's grid comes on top of it and is the SoC's
+share of the limit.
 
 Clocks
 ------
